@@ -1,0 +1,48 @@
+# Bethel-DOA block build: unit benches, sign-off runs and the physical flow
+SHELL := /bin/bash
+BETHEL_ROOT := $(CURDIR)
+SIGNOFF_CONFIG := signoff/bethel_doa.toml
+
+include flow/flow.mk
+
+.PHONY: all test unit cases lint bench-local signoff-function early signoff clean-signoff
+
+all: test
+
+# unit benches
+UNIT_BENCHES := rotator qr front fit ring
+unit:
+	set -e; for bench in $(UNIT_BENCHES); do bash tests/$$bench/run.sh; done
+
+# test vectors from the model
+cases:
+	python3 model/gen_cases.py
+	python3 tests/rotator/gen_cases.py
+	python3 tests/qr/gen_cases.py
+	python3 tests/front/gen_cases.py
+	python3 tests/fit/gen_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module bethel_doa \
+	  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach m,256x48 256x32 64x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_c2_bm_bist.v) \
+	  tests/models/sg13g2_slgcp_1.sv +define+FUNCTIONAL
+
+bench-local:
+	bash tests/bench/run.sh
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# constraints and taps on the placed database
+early: $(FLOW_OUT)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.odb
+
+# the test command of the README: what CI runs on every landing
+test: unit signoff-function place early check-floorplan
+
+# full sign-off from a clean checkout
+signoff: $(FLOW_OUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG)
