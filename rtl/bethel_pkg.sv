@@ -1,7 +1,7 @@
 package bethel_pkg;
 
   // rotator pipelines, set from the first synthesis
-  localparam int ROTATORS = 2;
+  localparam int ROTATORS = 1;
 
   // period timing, in ck_core cycles from the first active cycle
   localparam int SLOT_CYCLES   = 256;
