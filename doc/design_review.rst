@@ -1,0 +1,139 @@
+Bethel-DOA design review
+========================
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards. Every fault that could be shown with a failing case is listed below with its severity, the fix now in the specification, or the reason for none, and the test or run that covers it. R1 to R11 are the serious findings and M1 to M9 the minor ones. S1 to S5 come from a second review of the revised plan, and all five are fixed. A test marked planned is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A packet was executed at hop 0 and passed on at hop 0, so every instance east of its target executed it again. A read of instance 0 returned instance 3's value.
+     - serious
+     - Addressed packets carry hop 1 to 62, every instance decrements them and the one that receives hop 1 executes. Hop 0 passes untouched and hop 63 is a broadcast.
+     - tests/chain, a chain of four with writes and reads at hops 0 to 5, 62 and 63
+   * - R2
+     - A ring reset released at byte 4 of a packet took a data byte for a header and executed it, and the next packet completed a false frame.
+     - serious
+     - A packet starts only after ring_in_frame has been seen low. A frame that is not seven bytes long is executed nowhere and counted.
+     - bench test=ring_reset, release at each byte of back-to-back packets, and tests/ring
+   * - R3
+     - A ring reset during a fold reset k, the shift and the weights under the running core. A ring reset 10 ns after a table-write request let the core write word 0 with 0.
+     - serious
+     - The core copies the configuration at enable and uses only the copy. The table address and data holding registers have no reset and are captured when the synchronized request rises.
+     - bench test=ring_reset, resets 1 to 20 ns after a table-write request and in mid-snapshot
+   * - R4
+     - After enable, on an empty factor or with a single source, a subspace column collapsed to zero, every score was 0 and nothing was tracked again.
+     - serious
+     - The subspace is seeded at enable from p0 and p1, a column below the norm floor is held, a tie keeps the index, track 1 is guarded from track 0, and the fraction is 0 at a window or table edge.
+     - bench test=tracking, zero input, one source, crossing sources and peaks at both table ends, and tests/fit
+   * - R5
+     - Folding x instead of its conjugate gave the conjugate covariance. Sources at sin(theta) = 0.05 and -0.08 peaked at -0.059 and +0.074 with complex beamspace steering vectors.
+     - serious
+     - The fold takes conj(x), with Q negated under symmetric saturation.
+     - bench test=tracking, complex steering vectors and asymmetric sources
+   * - R6
+     - The quarter-turn pre-rotation was kept only for the vectoring slot. For x_i = -3 + 4j the follower x_j = 1 came out 90 degrees off.
+     - serious
+     - The input register stores its quarter-turn decision and applies it to pair B of the vectoring slot and to every rotation slot that follows.
+     - tests/rotator, all four quadrants and both axes including -2^23
+   * - R7
+     - A report that was never taken kept a disabled instance active, broke the idle limit and refused every configuration and table write.
+     - serious
+     - The instance goes idle after its drain regardless, and the report waits in its ungated register.
+     - bench test=config, disable with the report waiting and then writes, and the idle power script flow/checks/idle_power.py
+   * - R8
+     - SRAMs flush with the west and east edges put 132 Metal3 word lines of one instance onto those of its neighbour.
+     - serious
+     - Every SRAM stays at least 20 um inside the west and east edges.
+     - DRC and LVS of the assembled array of four (planned), and flow/check_floorplan.py for the keep-out
+   * - R9
+     - With both angle tables facing north, the lower one's 204 pins faced the upper one's back, and read wires of about 700 um broke the 64 fF limit of A_DOUT.
+     - serious
+     - Every SRAM pin edge faces a logic channel. The angle tables sit back to back with a register band along the south edge.
+     - flow/check_floorplan.py, pin edges, and congestion at the first placement
+   * - R10
+     - The ck_core trunk could not run north on Metal5, and its 2.6 mm detour round the SRAMs reached 2.61 ns of the 2.7 ns insertion limit.
+     - serious
+     - A straight Metal4 trunk with a non-default rule in an SRAM-free corridor, and one level of clock gates.
+     - flow/checks/clock_tree.py at the first clock tree
+   * - R11
+     - The area budget left out the clock tree and repair, so the planned 2.07 mm2 core would have reached 59 to 61% utilization in a frozen outline.
+     - serious
+     - The outline is the SRAM area plus 1.18 times the synthesized cell area, divided by 0.54, about 2.30 mm2 now.
+     - flow/checks/utilization.py at the first clock tree and every later run
+   * - M1
+     - A forgetting k outside 4 to 10 could be written, which empties the factor at k = 0 and overflows it at k = 15.
+     - minor
+     - Writes of k outside 4 to 10 are dropped and counted.
+     - bench test=errors, writes of 3 and 11
+   * - M2
+     - Under truncating forgetting a positive factor entry stops decaying at 2^k - 1 LSBs.
+     - minor
+     - None needed. At k = 10 the floor is 2^-12 of the full-scale diagonal, and it is stated in the QR update section.
+     - tests/qr, sessions at k = 4 and k = 10 against the model
+   * - M3
+     - Enable set again before the drain had ended cleared the factor under a fold still writing back.
+     - minor
+     - Enable can be set only while the instance is idle.
+     - bench test=errors for a set while running, a set while draining is planned
+   * - M4
+     - A steering vector is four 64-bit words, which one read per candidate cannot deliver.
+     - minor
+     - Two words are read from each angle table, in two cycles.
+     - tests/fit, every case
+   * - M5
+     - Row i+1 needs the second and third outputs of row i's Givens pass, so a row step cannot take 40 cycles.
+     - minor
+     - The schedule allows 42 to 44 cycles per row step.
+     - tests/qr, row step of 44 cycles
+   * - M6
+     - The SRAM read path leaves about 0.7 ns, so a late SRAM clock breaks it.
+     - minor
+     - No SRAM clock pin may arrive later than its read registers.
+     - flow/checks/clock_tree.py (planned: the comparison of SRAM clock pins with their read registers)
+   * - M7
+     - With minimum delays of 0 ns an abutted hop kept only 0.1 ns against the clock skew between neighbours.
+     - minor
+     - Stream and ring ports have minimum delays of -0.1 ns.
+     - sign-off hold at the fast corner with the port budgets
+   * - M8
+     - The macro took the whole 3% static drop from ideal feed points.
+     - minor
+     - The macro has 2% from the chip's TopMetal2 crossings at 100 um pitch, and the chip 1%.
+     - sign-off static IR drop with the 2% limit
+   * - M9
+     - Chains 0 to 6 hold about 1,000 registers and chain 7 about 300, so the longest chain sets the shift time.
+     - minor
+     - None needed. About 40 us per pattern at 25 MHz is accepted.
+     - flow/checks/scan_shift.py through every chain
+   * - S1
+     - A reset of one domain during a handshake could deadlock it. A ring reset while the core held its status request, or a core reset of three cycles that the ring never saw while a table request was up, left each side waiting for the other.
+     - serious
+     - After its own reset only the requester waits, for the acknowledge to be low. The receiver takes a request that is already high as a new transfer, since repeating a table write or a status copy is harmless.
+     - bench test=core_reset, three-cycle resets across a table-write handshake, test=ring_reset across the status copy, and tests/ring
+   * - S2
+     - Disabling closed the gates at the next snapshot boundary with a fold and a fit still under way. After the next enable they resumed and wrote the old cluster into the new factor and subspace.
+     - serious
+     - Disabling stops the intake at once, and the active flag falls only after the buffer, the beam MAC, the folds and the fit have finished or discarded their work.
+     - bench test=config, disable with a fold and a fit under way and a fresh start
+   * - S3
+     - With a stream slower than one snapshot per slot, the last fold of a period cannot be known when it starts, so publication drifted against the report timer and overlapped the fit's reads. A stream that stopped after enable left the fit reading a factor that was never published.
+     - serious
+     - The first fold of a snapshot tagged with slot 1 (slot 1 or 2 with one pipeline) publishes, the fit starts at timer count 128, a period without publication reuses the published factor with flags[3] set, and enable clears both factors.
+     - bench test=config, one snapshot every 300 cycles, and tests/qr for the window of the writes
+   * - S4
+     - Holding an old subspace column left the subspace non-orthogonal. With weights 1 and 0.5 and one source at 0.6 e0 + 0.8 e1, the angle was pulled off the source, and p0 = p1 left column 1 at zero for good.
+     - serious
+     - Column 1 below the floor is rebuilt from its previous value, orthogonalized against the new column 0 and normalized. If that is below the floor too, the unit vector at the smallest entry of column 0 is used.
+     - tests/fit, same_seed and fallback, and bench test=tracking, track_same
+   * - S5
+     - The guard of track 1 could exclude every candidate, leaving its new index undefined, or exclude a neighbour of the peak, so that the parabola used a score that was never computed.
+     - serious
+     - With no candidate left track 1 keeps its index with fraction 0 and sets the guard flag. The fraction is also 0 when the guard excluded a neighbour of the peak.
+     - tests/fit and bench test=tracking, guard_empty and guard_neighbour

@@ -1,0 +1,107 @@
+Bethel-DOA integration
+======================
+
+The chip places four instances of bethel_doa in one row, abutted west to east, one for each tracked beam cluster. The front end drives the element stream into the west pins of the westernmost instance, here instance 0, and the ring controller drives the ring into the same edge. Each instance repeats both on its east edge, where they land directly on the west pins of the next instance. The east pins of instance 3 carry the stream on and return the ring to the controller. Everything else, the clocks, resets, scan and the angle report of each instance, is on its south edge. The protocols at these pins are specified in the interface document (interface.rst) and the macro's own budgets in the specification.
+
+Abutment
+--------
+
+The stream and ring pins are on Metal3. Every west pin and the east pin of the same bit lie at the same offset from the south edge, with the same shape, so that an instance's outputs meet its east neighbour's inputs without any routing between them. The offsets are written by flow/pins.tcl, which places each west pin and gives its east partner the same offset. The pins are 2.52 um apart. They start 40 um below the north SRAM band with ring_in_frame, strm_in_sop and strm_in_valid and run south through ring_in_data and strm_in_data, most significant bit first. No SRAM comes closer than 20 um to the west or east edge, because the shapes that the kit's SRAMs carry up to their own sides would otherwise meet those of the neighbour.
+
+The offsets in the tables below are to be filled from the placed database once the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 10 36
+
+   * - west pin
+     - east pin
+     - bits
+     - layer
+     - offset from the south edge (um)
+   * - strm_in_data
+     - strm_out_data
+     - 96
+     - Metal3
+     - to be filled from the placed database
+   * - strm_in_valid
+     - strm_out_valid
+     - 1
+     - Metal3
+     - to be filled from the placed database
+   * - strm_in_sop
+     - strm_out_sop
+     - 1
+     - Metal3
+     - to be filled from the placed database
+   * - ring_in_data
+     - ring_out_data
+     - 8
+     - Metal3
+     - to be filled from the placed database
+   * - ring_in_frame
+     - ring_out_frame
+     - 1
+     - Metal3
+     - to be filled from the placed database
+
+The south-edge pins are placed by flow/pins.tcl on Metal4, evenly spaced between 20 um east of the west SRAM column and 20 um short of the east edge, in the order of the second table below. ck_core sits at the foot of the SRAM-free corridor, and the report pins lie east of it next to the report register. Their offsets are to be filled from the placed database in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - south pins, west to east
+     - bits
+     - offset from the west edge (um), Metal4
+   * - scan_in[0], scan_out[0] to scan_in[7], scan_out[7]
+     - 16
+     - to be filled from the placed database
+   * - scan_en, scan_mode
+     - 2
+     - to be filled from the placed database
+   * - rst_ring_n, ck_ring
+     - 2
+     - to be filled from the placed database
+   * - rst_core_n, ck_core
+     - 2
+     - to be filled from the placed database
+   * - rpt_valid, rpt_ready
+     - 2
+     - to be filled from the placed database
+   * - rpt_data[0] to rpt_data[63]
+     - 64
+     - to be filled from the placed database
+
+Power
+-----
+
+The macro's supply pins are its vertical TopMetal1 straps for VDD and VSS, 4.0 um wide, with one strap of each net every 75.6 um across the core (flow/pdn.tcl). It has no supply ring and uses no TopMetal2, which belongs to the chip. The chip's horizontal TopMetal2 straps must cross the macro at a pitch of 100 um or less, with vias to every TopMetal1 pin they cross. These crossings are the feed points that the macro's grid was designed and signed off against.
+
+Static IR drop is limited to 3% of the supply on each rail, and the limit is shared between the two levels because their drops add. The macro takes 2% from its feed points to its cells, which is 24 mV at 1.20 V. The chip's grid must hold the feed points within the remaining 1%, or 12 mV, of the supply at its pads.
+
+A disabled instance keeps its stream and ring passing and draws no more than 15% of its full-load standard-cell power, so parked instances need not be switched off and must stay supplied and clocked.
+
+Clocks and resets
+-----------------
+
+Every instance needs ck_core at 144 MHz and ck_ring at 25 MHz on its south pins, asynchronous to each other. In shift mode both run at 25 MHz from the tester. The four instances are identical, so their insertion delays are equal at a given corner apart from on-chip variation, and the chip must balance its own tree to their ck_core pins. The port budgets leave each hop between neighbours 0.45 ns of the period for clock skew and uncertainty in the setup direction and 0.3 ns in the hold direction, as derived in the specification. The chip's skew between the ck_core pins of neighbouring instances, together with the variation of their insertion delays, must stay within these margins at every corner. The hold margin applies equally to ck_ring on the ring hop.
+
+rst_core_n and rst_ring_n can be asserted at any time, alone or together, and need not be synchronous to anything. The macro releases each through two stages of its own clock. A reset of either domain alone is safe in the middle of traffic, and its effect is given in the interface document. scan_mode and scan_en must be 0 in functional operation. In shift mode the reset pins drive the registers directly.
+
+Latency
+-------
+
+The stream takes exactly 2 ck_core cycles through each instance, whatever its state, so instance n sees each beat 2n cycles after instance 0, and the stream leaves instance 3 eight cycles after it entered instance 0. The ring takes exactly 2 ck_ring cycles through each instance, so a packet crosses the row in 8 ck_ring cycles.
+
+The ring controller addresses instance n with hop n+1 and all four instances with hop 63. A packet leaves the east end of instance 3 with hop 0 if it was executed by the instance it addressed, with hop h - 4 if it carried a hop h from 5 to 62 and found no instance, and with hop 63 if it was a broadcast. A broadcast read returns the value of instance 3. After a ring reset an instance takes no packet until it has seen ring_in_frame low, so the controller must leave at least one idle cycle before the first packet.
+
+What the chip provides
+----------------------
+
+* ck_core and ck_ring to every instance, with the neighbour skew held within the hop margins above.
+* The element stream from the front end on the west pins of instance 0 with beats at least four cycles apart and no more than one snapshot per 256 cycles on average, and a ring controller on the same edge, both meeting the macro's port budgets of 3.5 ns and 20 ns.
+* A receiver for the ring at the east pins of instance 3 and, if the stream is used further, for the stream.
+* For each instance, a receiver for the 64-bit report with rpt_ready driven from a register, meeting the 3.8 ns budget on both sides of the die.
+* rst_core_n and rst_ring_n for each instance, scan_mode and scan_en held at 0 in functional operation, and the eight scan inputs and outputs taken to the tester. Chains 0 to 6 of each instance are on ck_core and chain 7 on ck_ring, so chains joined across instances must stay within one clock.
+* Horizontal TopMetal2 straps over every instance at a pitch of 100 um or less, with the feed points within 1% of the supply.

@@ -1,0 +1,302 @@
+=========================
+Bethel-DOA specification
+=========================
+
+Bethel-DOA is a hard macro in IHP SG13G2 that tracks two directions of arrival for one beam cluster of the terminal's array. It takes the 32-channel element stream on its west edge and repeats it on its east edge two cycles later, so that four identical instances can abut west to east on the chip. Every complete snapshot is buffered, mapped onto eight beams by a complex multiply-accumulate and folded into an 8x8 upper-triangular factor with exponential forgetting, using complex Givens rotations on CORDIC pipelines. Once every 1,024 cycles a fit refreshes a two-column signal subspace from the factor by one orthogonal-iteration step, scores steering vectors from a 128-point angle table around each tracked direction and reports two 16-bit angles on a 64-bit valid/ready output. Configuration and table loads arrive on a byte-wide register ring with its own clock, which passes from instance to instance like the stream. The macro runs at 144 MHz at the slow corner and is built and signed off as one flat level, bethel_doa, of about 31,000 cells and six SRAMs.
+
+Structure
+=========
+
+The stream enters the pass-through registers at the west pins and leaves from a second set of registers at the east pins. The west registers also feed the snapshot buffer, which stores complete snapshots in a 256x48 SRAM. At the start of every 256-cycle slot the beam MAC takes the oldest stored snapshot, multiplies it by the beam matrix and delivers eight beam samples to the QR update. The QR update folds them into the working factor, and one fold in each report period also writes the published factor. The fit reads the published factor once per period and hands two angles and four flags to the report register at the south pins. The ring stage on ck_ring holds the configuration and status registers and sends table writes across to the core, where the beam MAC and the fit own the table SRAMs. Core control copies the configuration when the instance is enabled, runs the period timer and drains the units when it is disabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 40 20
+
+   * - unit
+     - modules
+     - function
+     - memory
+   * - pass-through
+     - bethel_passthru
+     - two register stages without reset on the ungated clock, latency 2 cycles
+     -
+   * - core control
+     - bethel_core_control
+     - enable synchronizer, configuration copy, period timer and its events, drain
+     -
+   * - snapshot buffer
+     - bethel_snapshot_buffer
+     - circular buffer of 16 snapshots with the intake rules
+     - 256x48
+   * - beam MAC
+     - bethel_beam_mac
+     - one complex multiply-accumulate per cycle into eight accumulators, 256 cycles a snapshot
+     - 256x32 beam matrix
+   * - QR update
+     - bethel_qr_update, bethel_rotator
+     - fold of each beam snapshot on ROTATORS rotator pipelines
+     - 64x64 working factor
+   * - fit
+     - bethel_fit
+     - subspace iteration, Gram-Schmidt, scoring and interpolation, once per period
+     - 64x64 published factor, two 256x64 angle tables
+   * - report
+     - bethel_report
+     - 64-bit valid/ready output register on the ungated clock
+     -
+   * - ring stage
+     - bethel_ring
+     - ring packets, configuration and status registers on ck_ring
+     -
+   * - crossings
+     - bethel_table_receiver, bethel_status_sender
+     - four-phase handshakes for table writes and status counts
+     -
+
+Every SRAM is reached through a wrapper (bethel_sram_256x48, bethel_sram_256x32, bethel_sram_64x64 and bethel_sram_256x64) that ties A_DLY to 1 and holds the BIST inputs inactive. Clock gates and synchronizers are likewise reached only through bethel_clock_gate, bethel_sync and bethel_reset_sync. ROTATORS is a parameter of bethel_pkg from 1 to 3 and is set from the first synthesis to the value whose placed cell count comes nearest 31,000.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - func
+     - shift
+     - registers
+   * - ck_core
+     - 144 MHz (6.944 ns)
+     - 25 MHz (40 ns)
+     - stream, buffer, beam MAC, QR update, fit, report, crossings on the core side
+   * - ck_ring
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - ring stage, configuration, status
+
+The two clocks are asynchronous to each other in both modes. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps on both. Setup is closed at the slow corner (1.08 V, 125 C), and hold at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan shift, both clocks at 25 MHz, reset pins driving the registers directly
+
+Capture is not a timed mode. Each domain has its own active-low reset, rst_core_n and rst_ring_n, which is asserted asynchronously and released through the two stages of bethel_reset_sync. Control registers are reset, and wide datapath registers, which are always written before they are read, are not. What a reset of each domain alone does is specified in the interface document (interface.rst).
+
+The instance is enabled and disabled from the ring. Enabling copies the configuration into the core, clears both factors and seeds the subspace, so that tracking always starts from an empty factor. Disabling stops the intake at once but lets every unit finish or discard its work before the active flag falls and the clock gates close. A fold or fit that is under way when the instance is disabled therefore never resumes into the next run.
+
+Ports
+=====
+
+Stream and ring enter on the west edge and leave on the east edge at identical offsets on Metal3. Clocks, resets, scan and the angle report are on the south edge. The stream and ring inputs go straight into registers, every output comes from a register, and rpt_ready feeds only register enables. The interface document (interface.rst) lists every port with its width, clock, budget and reset value and gives the stream, ring and report protocols. The integration notes (integration.rst) give the pin positions and what the chip must provide.
+
+Data flow and schedule
+======================
+
+Core control counts a 10-bit timer from 0 in the first active cycle, wrapping every 1,024 cycles, and toggles the period parity at every wrap. timer[9:8] numbers the four slots of a period. The table gives the events of one period. Slot starts, the fit start and the report load are produced only while the instance is running, that is, while it is enabled and not draining.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - timer
+     - event
+   * - 0, 256, 512, 768
+     - slot start, at which the beam MAC takes the oldest stored snapshot if there is one
+   * - 128
+     - fit start, after which the fit reads the published factor during counts 128 to 507
+   * - 512 to 127 of the next period
+     - the only counts at which publication writes may occur
+   * - 841
+     - the fit has finished, 713 cycles after its start
+   * - 896
+     - report load, if a fit has finished since the previous load
+
+The beam MAC needs 256 cycles per snapshot and delivers its eight beams 268 cycles after the slot start. Each beam snapshot carries a tag, the period parity and the slot number at the slot start that began it. A fold writes its last entry 352 cycles after its beams arrive. The first band is free for the next fold after 330, 159 or 116 cycles with one, two or three rotator pipelines. With two or three every snapshot is therefore folded. With one, a beam snapshot that arrives while the first band is still busy is discarded, so every second snapshot is folded.
+
+The factor is published by tag, not by counting folds. The first fold in a period whose beam snapshot carries slot 1 (or slot 1 or 2 with one pipeline) writes its rows into the published factor as well as the working factor. A slot 1 fold writes from count 568 to 876 and a slot 2 fold from count 824 to count 108 of the next period, inside the window from 512 to 127. The fit always starts at count 128 and reads the factor only in its first 187 cycles, so publication and the fit's reads never overlap, whatever the stream rate. A stream slower than one snapshot per slot only leaves some periods without a publication. The fit then reuses the published factor and sets flags[3] in its report. A snapshot that the beam MAC takes at the start of slot 1 of period n is thus published by count 876 of the same period, read by the fit from count 128 of period n+1 and reported at count 896 of period n+1.
+
+Formats
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - quantity
+     - format
+   * - element
+     - 12-bit I and Q, two's complement integers
+   * - beam coefficient, steering vector entry
+     - 16-bit signed fraction (value times 2^15), I and Q
+   * - beam sample
+     - 20-bit I and Q, rounded half-even after the output shift and saturated
+   * - rotator lane
+     - 26 bits (24 plus two guard bits), 16 micro-rotations with arithmetic shifts 0 to 15, truncating
+   * - factor entry
+     - 24-bit I and Q, the diagonal real
+   * - forgetting
+     - r becomes r - (r >>> k) before each fold, k from 4 to 10
+   * - subspace weight
+     - 16-bit unsigned, 0x8000 is 1.0
+   * - angle
+     - 16 bits, table index in [15:9] and the fraction of a table step in [8:0]
+
+Under truncating forgetting a positive factor entry stops decaying at 2^k - 1 LSBs. The fold takes the conjugate of each beam sample, with Q negated under symmetric saturation, so that R^H R is the beamspace covariance and not its conjugate. The unit sections below derive the weight of the beam output shift, the scaling of beam samples into the factor and the binary points of the fit.
+
+Floorplan
+=========
+
+The outline is 2 wide by 3 high, about 1,240 by 1,860 um, as derived under `Sizes and margins`_. Data flows north to south. The SRAMs are placed by flow/macros.tcl, which finds each one by its master and the unit that owns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - contents
+   * - north edge
+     - snapshot buffer in the north-west and beam matrix in the north-east, flush with the north edge, orientation R0, pins facing south
+   * - below them
+     - stream and ring pins on both edges, the pass-through registers at each edge, the buffer writer and the beam MAC
+   * - middle
+     - the rotator pipelines, in the order of their bands
+   * - west column, north to south
+     - working factor (MX, pins north, facing the rotators) and published factor (R0, pins south) back to back, the fit channel, angle table B (MX, pins north, facing the fit) and angle table A (R0, pins south) back to back, and a register band of at least 40 um along the south edge for A's pins
+   * - south-east
+     - a straight corridor free of SRAMs from the ck_core pin to the north band, the report register and the south pins
+
+The floorplan keeps these rules:
+
+* Every SRAM stays at least 20 um inside the west and east edges. The kit's SRAMs have Metal1 and Metal3 shapes up to their own sides, which would otherwise touch those of the neighbouring instance.
+* An SRAM's pin edge always faces a logic channel and never the back of another SRAM, because no signal can cross an SRAM except on Metal5.
+* Every SRAM has a halo of 20 to 40 um, and soft placement blockages keep the placer out of the mouth of each pin edge.
+* The south-east corridor holds no SRAM, so that the ck_core trunk can run straight north.
+* Signals route on Metal2 to Metal5.
+
+flow/check_floorplan.py holds the placed design to these rules, to the utilization and to the pin sides.
+
+Clocking
+========
+
+ck_core has one level of clock gates. The snapshot buffer, the beam MAC, the beam matrix, the QR control, each rotator pipeline, the fit's datapath and the published factor have their own gates, and each SRAM shares a gate with the registers that capture its read data. Gates are sg13g2_slgcp_1 cells in bethel_clock_gate, with scan_en on the test enable. A gate's enable comes from a register on the ungated clock and includes the active flag, so every gate is closed while the instance is idle. The one exception is a table write, which opens only the gate of the beam matrix or that of the fit's datapath and angle tables. While the instance is active, the rotators and the fit's datapath are clocked only while they hold work, and the published factor stays clocked so that publication writes can arrive at any time. Only the pass-through, the synchronizers, the gate enable registers, core control, the core side of the crossings and the report stay on the ungated clock, about 280 registers, so a disabled instance toggles little beyond them and the ungated trunk. This is how the idle limit of 15% of full-load standard-cell power is met.
+
+The ck_core pin is on the south edge at the foot of the south-east corridor. From there a trunk runs straight north on Metal4 with a non-default rule for width and spacing, since Metal5 carries the horizontal power straps. The tree branches from the trunk to the clock gates and the ungated leaves. Every SRAM clock pin must arrive no later than the registers that capture its read data, because the read path leaves too little margin for a late SRAM clock (see `Sizes and margins`_). ck_ring is not gated and has no insertion limit.
+
+Power grid
+==========
+
+The grid has Metal1 rails along the standard-cell rows, horizontal Metal5 straps over the SRAMs that cross their Metal4 supply pins, and vertical TopMetal1 straps over the whole core, which are the macro's supply pins. The rails and the Metal5 straps are tied to the TopMetal1 straps by via stacks. There is no ring, and TopMetal2 is left to the chip, whose horizontal straps land on the TopMetal1 pins. The grid is built by flow/pdn.tcl. The static drop inside the macro is held to 2% of the supply, measured from feed points at the crossings of the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch stated in the integration notes. The other 1% of the 3% limit is left for the chip's own grid.
+
+Scan
+====
+
+Scan is full. Every register is on a chain except the first stage of each synchronizer, and no chain mixes clocks, so no lockup latches are needed. There are eight chains. Chains 0 to 6 are clocked by ck_core and hold about 1,000 registers each, and chain 7 is clocked by ck_ring and holds about 300. The longest chain sets the shift time, about 40 us per pattern at 25 MHz. The scan ports are in the RTL. flow/scan_replace.tcl swaps the registers for scan registers after the floorplan, and flow/scan_chains.tcl stitches the chains by placement after global placement.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The outline is sized for 54% utilization, counting standard cells and SRAMs over the core. The clock tree, timing repair and hold buffers add 15 to 20% to the synthesized cell area on this kit, so 18% is allowed for them. The core area is therefore the SRAM area plus 1.18 times the synthesized cell area, divided by 0.54. The SRAM areas come from the kit's datasheets, and the cell areas are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - size (um)
+     - area (um2)
+   * - 256x48 snapshot buffer
+     - 596.48 x 118.78
+     - 70,850
+   * - 256x32 beam matrix
+     - 416.64 x 118.78
+     - 49,488
+   * - two 64x64 factors
+     - 784.48 x 64.36 each
+     - 100,978
+   * - two 256x64 angle tables
+     - 784.48 x 118.78 each
+     - 186,361
+   * - SRAMs
+     -
+     - 407,678
+   * - about 7,000 scan registers at 63.5 um2 (estimate)
+     -
+     - 444,500
+   * - about 24,000 other cells at 11 um2 (estimate)
+     -
+     - 264,000
+   * - clock tree, repair and hold buffers, 18% of the cell area
+     -
+     - 127,530
+   * - total
+     -
+     - 1,243,708
+
+The core is then 1,243,708 / 0.54 = 2.30 mm2, which at 2 wide by 3 high gives about 1,240 by 1,860 um. The widest SRAM, at 784.48 um, leaves 455 um beside it for the rotators and the corridor. The figure is recomputed from the first synthesis and a trial run through the clock tree, and frozen with the RTL.
+
+Port budgets
+------------
+
+The stream ports carry 3.5 ns of the 6.944 ns period outside the macro on each edge, which is half of each abutted hop. After the 0.2 ns setup uncertainty, 6.944 - 3.5 - 0.2 = 3.24 ns remains inside each edge. On the west edge it covers the wire from the pin to the input register and that register's setup, and on the east edge the output register's clock to output and the wire to the pin. For this reason the registers sit at the pins, and the 96-bit bus crosses the die in a full cycle between them. A hop between two instances uses at most 2 x 3.24 = 6.49 ns, which leaves 0.45 ns of the period for the skew and uncertainty of the chip's clock between the neighbours.
+
+The minimum delays of -0.1 ns make each side keep 0.1 ns of hold margin beyond its 50 ps uncertainty. A hop therefore absorbs at least 0.3 ns of skew between neighbours in the hold direction, instead of 0.1 ns with minimum delays of 0 ns. The same applies to the ring ports, where 20 ns of 40 ns leaves 19.8 ns inside each edge. The report ports carry 3.8 ns outside, which leaves 6.944 - 3.8 - 0.2 = 2.94 ns inside for the report register and the rpt_ready fanout to its enables.
+
+SRAM read path
+--------------
+
+At the slow corner the kit's SRAMs need 5.1 to 5.4 ns from clock to read data, depending on the size and the load. Of the 6.944 ns period, 0.2 ns goes to uncertainty, up to 5.4 ns to the read, 0.27 ns to 5% on-chip variation of the read, and about 0.4 ns to the setup of a scan register at the SRAM's output slew. About 0.7 ns is left for the wire from A_DOUT to the register and for any lateness of the SRAM clock. Read data therefore goes straight into a register placed at the SRAM's pins, address, write data, enable and write come from registers, and no SRAM clock pin may arrive later than its read registers.
+
+Clock insertion
+---------------
+
+Insertion delay on ck_core is limited to 2.7 ns and skew to 0.6 ns. The trunk runs about 1.7 mm from the south pin to the north band, the die's height less the north SRAMs. The budget below divides the insertion delay between the trunk, the single level of gates and the branches. The figures are allocations, to be replaced by the measurements of the first clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - allocation (ns)
+   * - repeated Metal4 trunk, about 1.7 mm with the non-default rule
+     - 1.0
+   * - clock gate
+     - 0.4
+   * - branches and leaf buffers
+     - 1.0
+   * - reserve
+     - 0.3
+   * - insertion limit
+     - 2.7
+
+A trunk forced round the SRAMs would run about 2.6 mm, and a chain estimated from the kit's tables then reaches 2.61 ns of the 2.7 ns, which is why the corridor stays free of SRAMs. The skew limit of 0.6 ns applies to every leaf, gated or not. flow/checks/clock_tree.py measures insertion delay and skew at every corner after the clock tree.
+
+Units
+=====
+
+The units are specified in the sections that follow.
+
+.. include:: units/front.rst
+
+.. include:: units/qr_update.rst
+
+.. include:: units/fit.rst
+
+.. include:: units/ring.rst
