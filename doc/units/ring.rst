@@ -1,5 +1,5 @@
 Register ring
-=============
+-------------
 
 Every instance has one ring stage on ck_ring. It takes a byte and a frame bit on its west edge
 and passes them to its east edge exactly two ck_ring cycles later, through an input register
@@ -13,7 +13,7 @@ Four instances abut west to east, so a ring controller on the west side of insta
 packets return from the east side of instance 3 after eight cycles.
 
 Ports
------
+~~~~~
 
 .. list-table:: bethel_ring (ck_ring)
    :header-rows: 1
@@ -107,7 +107,7 @@ Ports
      - from the ring stage
 
 Packets
--------
+~~~~~~~
 
 A packet is seven bytes sent with ring_in_frame high. Packets are separated by at least one
 cycle with the frame low, and the data byte is ignored while the frame is low.
@@ -226,7 +226,7 @@ packet that follows a write with a one-cycle gap already reads the new value.
      - writes and counters
 
 Frames
-------
+~~~~~~
 
 A packet starts only at a high frame bit whose previous sample, taken after the last ring
 reset, was low. The frame bit in the first cycle after a ring reset therefore never starts a
@@ -244,7 +244,7 @@ from a malformed frame. The controller must discard any returned frame that is n
 long.
 
 Registers
----------
+~~~~~~~~~
 
 Addresses are 16 bits and data 32 bits. Unlisted addresses read 0. Bits not listed read 0 and
 are ignored on write.
@@ -345,7 +345,7 @@ while a table write is in flight because the table write could otherwise reach a
 the core has started reading it.
 
 Crossings
----------
+~~~~~~~~~
 
 Every signal that crosses between ck_ring and ck_core leaves a register in its own domain.
 Single bits pass through bethel_sync (two flops). Multi-bit values cross only as held data
@@ -411,7 +411,7 @@ status_ack, and lowers it when the request has gone. A new copy reaches SNAPSHOT
 REPORT_DROPS every five to seven ck_ring cycles.
 
 Resets
-------
+~~~~~~
 
 A ring reset alone holds ring_out_frame low, ignores ring_in and restores every register to
 its reset value. Enable falls, so the core drains and goes idle on its own copy of the
@@ -432,7 +432,7 @@ new copy's. The ring stage needs no such wait, since it cannot accept a table wr
 than nine ck_ring cycles after its reset, long after any acknowledge from the core has gone.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The model model/ring.py follows the stage cycle by cycle (RingStage, RingChain) and builds
 and parses packets. tests/ring/run.sh generates the packet trace from the model, checks it
