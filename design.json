@@ -2,13 +2,34 @@
   "top": "bethel_doa",
   "files": [
     "rtl/bethel_pkg.sv",
-    "rtl/bethel_sram_256x48.sv",
-    "rtl/bethel_sram_256x32.sv",
-    "rtl/bethel_sram_64x64.sv",
-    "rtl/bethel_sram_256x64.sv",
+    "rtl/bethel_beam_mac.sv",
+    "rtl/bethel_beam_multiplier.sv",
+    "rtl/bethel_beam_round.sv",
     "rtl/bethel_clock_gate.sv",
-    "rtl/bethel_sync.sv",
+    "rtl/bethel_core_control.sv",
+    "rtl/bethel_fit.sv",
+    "rtl/bethel_fit_adder.sv",
+    "rtl/bethel_fit_csa_tree.sv",
+    "rtl/bethel_fit_divider.sv",
+    "rtl/bethel_fit_mac.sv",
+    "rtl/bethel_fit_rsqrt.sv",
+    "rtl/bethel_fit_scorer.sv",
+    "rtl/bethel_passthru.sv",
+    "rtl/bethel_qr_band.sv",
+    "rtl/bethel_qr_factor.sv",
+    "rtl/bethel_qr_update.sv",
+    "rtl/bethel_report.sv",
     "rtl/bethel_reset_sync.sv",
+    "rtl/bethel_ring.sv",
+    "rtl/bethel_rotator.sv",
+    "rtl/bethel_snapshot_buffer.sv",
+    "rtl/bethel_sram_256x32.sv",
+    "rtl/bethel_sram_256x48.sv",
+    "rtl/bethel_sram_256x64.sv",
+    "rtl/bethel_sram_64x64.sv",
+    "rtl/bethel_status_sender.sv",
+    "rtl/bethel_sync.sv",
+    "rtl/bethel_table_receiver.sv",
     "rtl/bethel_doa.sv"
   ],
   "inc": [],
