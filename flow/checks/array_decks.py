@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+
+from common import cannot_run, figure, need, openroad, run, tagged, verdict, work_dir, PDK, SRAM_MACROS, SRAM_VIEWS, THREADS
+
+COPIES = 4
+PAIRS = [("strm_in_", "strm_out_"), ("ring_in_", "ring_out_")]
+
+parser = argparse.ArgumentParser(description="the kit's DRC and LVS on four instances abutted west to east")
+parser.add_argument("gds")
+parser.add_argument("--cell", default="bethel_doa")
+parser.add_argument("--cdl", help="schematic of one instance; written from --odb when left out")
+parser.add_argument("--odb", help="database of the instance, for its schematic")
+parser.add_argument("--pitch", type=float, help="instance pitch in um; default the die width of --odb, "
+                    "else the width of the placement boundary")
+parser.add_argument("--no-density", action="store_true", help="leave out density rules, for small test layouts")
+args = parser.parse_args()
+
+try:
+    import klayout.db as kdb
+    import klayout.rdb as rdb
+except ImportError:
+    cannot_run("no klayout module in this Python")
+
+work = work_dir("array_decks")
+array = f"{args.cell}_array"
+
+# die width and schematic of one instance
+die_width = None
+block_cdl = need(args.cdl) if args.cdl else work / f"{args.cell}.cdl"
+masters = [str(need(PDK / "libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"))]
+masters += [str(need(SRAM_VIEWS / f"cdl/{macro}.cdl")) for macro in SRAM_MACROS]
+if args.odb:
+    script = work / "instance.tcl"
+    lines = [f"read_db {need(args.odb).resolve()}",
+             'puts "DIE [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]"']
+    if not args.cdl:
+        lines.append(f"write_cdl -masters {{{' '.join(masters)}}} {block_cdl}")
+    script.write_text("\n".join(lines) + "\n")
+    die = tagged(openroad(script, work / "instance.log", 900), "DIE", 1)
+    if len(die) != 1:
+        cannot_run("no die width in the database")
+    die_width = float(die[0][0])
+elif not args.cdl:
+    cannot_run("give --cdl or --odb for the schematic")
+
+# assemble
+layout = kdb.Layout()
+layout.read(str(need(args.gds)))
+block = layout.cell(args.cell)
+if block is None:
+    cannot_run(f"no cell {args.cell} in {args.gds}")
+pitch = args.pitch or die_width
+if not pitch:
+    boundary = kdb.Box()
+    for datatype in (4, 0):
+        index = layout.find_layer(189, datatype)
+        if index is not None and boundary.empty():
+            boundary = block.bbox_per_layer(index)
+    if boundary.empty():
+        boundary = block.bbox()
+        print("note: no placement boundary (189/4), the pitch is the cell's extent")
+    pitch = boundary.width() * layout.dbu
+figure("pitch_um", pitch)
+top = layout.create_cell(array)
+for copy in range(COPIES):
+    top.insert(kdb.DCellInstArray(block.cell_index(), kdb.DTrans(copy * pitch, 0.0)))
+array_gds = work / f"{array}.gds"
+layout.write(str(array_gds), kdb.SaveLayoutOptions())
+
+# schematic: each instance's outputs drive the next one's inputs, all other pins stay apart
+text = need(block_cdl).read_text()
+header = re.search(rf"^\.SUBCKT\s+{re.escape(args.cell)}\b(.*?)(?=^[^+])", text, re.MULTILINE | re.DOTALL | re.IGNORECASE)
+if not header:
+    cannot_run(f"no .SUBCKT {args.cell} in {block_cdl}")
+ports = header.group(1).replace("\n+", " ").split()
+
+
+def net(copy, port):
+    for source, target in PAIRS:
+        if port.startswith(source) and copy > 0:
+            return f"i{copy - 1}_{target}{port[len(source):]}"
+    return f"i{copy}_{port}"
+
+
+# the SRAMs' netlists share their leaf cells, which may be defined once only
+definitions = {}
+for master in masters:
+    for block_text in re.findall(r"^\.SUBCKT\s.*?^\.ENDS\b.*?$", need(master).read_text(), re.MULTILINE | re.DOTALL | re.IGNORECASE):
+        definitions.setdefault(block_text.split()[1].upper(), block_text)
+lines = list(definitions.values()) + [text.rstrip(), "", f".SUBCKT {array}"]
+for copy in range(COPIES):
+    lines.append(f"X{copy} {' '.join(net(copy, port) for port in ports)} {args.cell}")
+lines += [".ENDS", ""]
+array_cdl = work / f"{array}.cdl"
+array_cdl.write_text("\n".join(lines))
+
+# drc
+tech = PDK / "libs.tech/klayout/tech"
+drc_dir = work / "drc"
+shutil.rmtree(drc_dir, ignore_errors=True)
+drc_command = ["python3", str(need(tech / "drc/run_drc.py")), f"--path={array_gds}", f"--topcell={array}",
+               f"--run_dir={drc_dir}", f"--mp={THREADS}", f"--density_thr={THREADS}", "--run_mode=deep"]
+if args.no_density:
+    drc_command.append("--no_density")
+    print("note: density rules left out")
+drc_output = run(drc_command, work / "drc.log", 7200, allowed=(0, 1))
+reports = sorted(drc_dir.glob("*.lyrdb"))
+if not reports:
+    cannot_run(f"the DRC wrote no result database, log {work / 'drc.log'}")
+violations = {}
+for report in reports:
+    database = rdb.ReportDatabase("drc")
+    database.load(str(report))
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        violations[rule] = violations.get(rule, 0) + 1
+if "Passed" not in drc_output and not violations:
+    cannot_run(f"the DRC neither passed nor reported a violation, log {work / 'drc.log'}")
+
+# lvs
+lvs_dir = work / "lvs"
+shutil.rmtree(lvs_dir, ignore_errors=True)
+lvs_output = run(["python3", str(need(tech / "lvs/run_lvs.py")), f"--layout={array_gds}", f"--netlist={array_cdl}",
+                  f"--topcell={array}", f"--run_dir={lvs_dir}", "--run_mode=deep", "--ignore_top_ports_mismatch"],
+                 work / "lvs.log", 7200, allowed=(0, 1))
+logs = "\n".join(path.read_text(errors="replace") for path in lvs_dir.rglob("*.log")) + lvs_output
+if "Netlists match" in logs and "don't match" not in logs:
+    lvs_match = True
+elif "don't match" in logs:
+    lvs_match = False
+else:
+    cannot_run(f"the LVS gave no comparison result, log {work / 'lvs.log'}")
+
+figure("drc_violations", sum(violations.values()))
+for rule, count in sorted(violations.items()):
+    figure(f"drc_{rule}", count)
+figure("lvs_match", int(lvs_match))
+failures = [f"DRC {rule}: {count}" for rule, count in sorted(violations.items())]
+if not lvs_match:
+    failures.append(f"LVS: netlists do not match, see {lvs_dir}")
+verdict(failures)

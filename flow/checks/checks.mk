@@ -1,0 +1,47 @@
+# the project's own checks, on the flow's databases
+FLOW_OUT ?= build/bethel_doa
+CHECKS = flow/checks
+CHECKS_PYTHON ?= python3
+
+# inputs, by stage of the flow
+CHECK_ODB ?= $(FLOW_OUT)/final.odb
+CHECK_SPEF ?= $(wildcard $(FLOW_OUT)/final.spef)
+CHECK_NETLIST ?= $(CHECK_ODB)
+CHECK_CHAINS ?= $(FLOW_OUT)/chains.txt
+CHECK_LEF ?= $(FLOW_OUT)/bethel_doa.lef
+CHECK_GDS ?= $(FLOW_OUT)/final.gds
+CHECK_MODELS ?= slow=$(FLOW_OUT)/bethel_doa_slow.lib typical=$(FLOW_OUT)/bethel_doa_typ.lib fast=$(FLOW_OUT)/bethel_doa_fast.lib
+CHECK_SPEF_ARGS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+.PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
+  check-abutment check-array-decks check-models check-bad-inputs
+
+checks: check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
+  check-abutment check-array-decks check-models
+
+check-clock-tree:
+	$(CHECKS_PYTHON) $(CHECKS)/clock_tree.py $(CHECK_ODB) $(CHECK_SPEF_ARGS)
+
+check-utilization:
+	$(CHECKS_PYTHON) $(CHECKS)/utilization.py $(CHECK_ODB)
+
+check-idle-power:
+	$(CHECKS_PYTHON) $(CHECKS)/idle_power.py $(CHECK_ODB) $(CHECK_SPEF_ARGS)
+
+check-four-state:
+	$(CHECKS_PYTHON) $(CHECKS)/four_state.py $(CHECK_NETLIST)
+
+check-scan-shift:
+	$(CHECKS_PYTHON) $(CHECKS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+check-abutment:
+	$(CHECKS_PYTHON) $(CHECKS)/abutment.py $(CHECK_LEF)
+
+check-array-decks:
+	$(CHECKS_PYTHON) $(CHECKS)/array_decks.py $(CHECK_GDS) --odb $(CHECK_ODB)
+
+check-models:
+	$(CHECKS_PYTHON) $(CHECKS)/model_vs_flat.py $(CHECK_NETLIST) --models $(CHECK_MODELS) $(CHECK_SPEF_ARGS)
+
+check-bad-inputs:
+	bash tests/checks/run_bad_inputs.sh

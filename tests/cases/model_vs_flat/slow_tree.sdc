@@ -1,0 +1,5 @@
+create_clock -name ck_core -period 6.944 [get_ports ck_core]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {d rst_n}]
+set_load 0.010 [get_ports q]
+set_input_delay 0.0 -clock ck_core [get_ports {d rst_n}]
+set_output_delay 0.0 -clock ck_core [get_ports q]
