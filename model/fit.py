@@ -300,7 +300,7 @@ def candidate_score(vector, u, weight0, weight1):
                         conj_b=True)
         c16 = (cv[0] >> 8, cv[1] >> 8)
         squares.append(accumulate([(cv, c16)], 15, 24, conj_b=True)[0])
-    pr, _ = cmul((squares[0], squares[1]), (weight0, -weight1))
+    pr, _ = cmul((squares[0], squares[1]), (weight0, weight1), conj_b=True)
     return (pr + rounding(8)) >> 8
 
 

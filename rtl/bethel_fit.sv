@@ -300,6 +300,9 @@ module bethel_fit
   logic              keep0;
   logic              held1;
   logic              held2;
+  logic              keep0_next;
+  logic              held1_next;
+  logic              held2_next;
   logic [34:0]       norm;
   logic [17:0]       root;
   logic signed [23:0] d_re;
@@ -555,8 +558,10 @@ module bethel_fit
   logic [4:0]  shift;
   logic [3:0]  dest;
   logic [2:0]  read_row;
+  logic [15:0] x_hot;
+  logic [15:0] u_hot;
+  logic [7:0]  u1_hot;
   logic        x_col;
-  logic        u_col;
   logic [2:0]  dest_row;
   logic        dest_col;
   logic [1:0]  condition;
@@ -830,6 +835,7 @@ module bethel_fit
         next_issue    = 1'b1;
         next_a_select = A_SQ;
         next_b_select = B_WEIGHT;
+        next_conj_b   = 1'b1;
         next_dest     = DEST_SCORE;
         next_shift    = 5'd8;
       end
@@ -871,7 +877,13 @@ module bethel_fit
     dest                  <= next_dest;
     read_row              <= next_read_row;
     x_col                 <= next_x_col;
-    u_col                 <= next_u_col;
+    for (int i = 0; i < 16; i++) begin
+      x_hot[i] <= {next_read_row, next_x_col} == 4'(i);
+      u_hot[i] <= {next_read_row, next_u_col} == 4'(i);
+    end
+    for (int m = 0; m < 8; m++) begin
+      u1_hot[m] <= next_read_row == 3'(m);
+    end
     dest_row              <= next_dest_row;
     dest_col              <= next_dest_col;
     condition             <= next_condition;
@@ -925,9 +937,8 @@ module bethel_fit
   end
 
   // operand reads
-  logic [3:0]         x_index;
-  logic [3:0]         u_index;
-  logic [3:0]         u1_index;
+  logic signed [23:0] x_pick_re;
+  logic signed [23:0] x_pick_im;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] x_shifted_re;
   logic signed [23:0] x_shifted_im;
@@ -945,21 +956,34 @@ module bethel_fit
   logic signed [23:0] factor_re;
   logic signed [23:0] factor_im;
 
-  assign x_index      = {read_row, x_col};
-  assign u_index      = {read_row, u_col};
-  assign u1_index     = {read_row, 1'b1};
+  // operand reads, one-hot selects
+  always_comb begin
+    x_pick_re = '0;
+    x_pick_im = '0;
+    ub_re     = '0;
+    ub_im     = '0;
+    u1_re     = '0;
+    u1_im     = '0;
+    for (int i = 0; i < 16; i++) begin
+      x_pick_re = x_pick_re | (x_hot[i] ? x_re[i] : 24'sd0);
+      x_pick_im = x_pick_im | (x_hot[i] ? x_im[i] : 24'sd0);
+      ub_re     = ub_re | (u_hot[i] ? u_re[i] : 16'sd0);
+      ub_im     = ub_im | (u_hot[i] ? u_im[i] : 16'sd0);
+    end
+    for (int m = 0; m < 8; m++) begin
+      u1_re = u1_re | (u1_hot[m] ? u_re[2*m+1] : 16'sd0);
+      u1_im = u1_im | (u1_hot[m] ? u_im[2*m+1] : 16'sd0);
+    end
+  end
+
   // the norm pass of an attempt starts in the cycle its exponent is frozen
   logic [4:0] x_shift;
 
   assign x_shift      = (freeze_attempt && x_col) ? leading_zeros(column_bits[1]) : column_shift[x_col];
-  assign x_shifted_re = x_re[x_index] <<< x_shift;
-  assign x_shifted_im = x_im[x_index] <<< x_shift;
+  assign x_shifted_re = x_pick_re <<< x_shift;
+  assign x_shifted_im = x_pick_im <<< x_shift;
   assign xn_re        = x_shifted_re[23:8];
   assign xn_im        = x_shifted_im[23:8];
-  assign ub_re        = u_re[u_index];
-  assign ub_im        = u_im[u_index];
-  assign u1_re        = u_re[u1_index];
-  assign u1_im        = u_im[u1_index];
   assign table_word   = read_row[2] ? table_b_data : table_a_data;
   assign table_pair   = read_row[0] ? table_word[31:0] : table_word[63:32];
   assign element_re   = table_pair[31:16];
@@ -1030,7 +1054,7 @@ module bethel_fit
       end
       B_WEIGHT: begin
         b_re = $signed({1'b0, weight0});
-        b_im = -$signed({1'b0, weight1});
+        b_im = $signed({1'b0, weight1});
       end
       default: begin
         b_re = '0;
@@ -1085,89 +1109,149 @@ module bethel_fit
     .acc_im       (acc_im)
   );
 
-  // write-back tags, three stages behind the issue
-  logic [15:0] tag [3];
-  logic        wb_valid;
-  logic [3:0]  wb_dest;
-  logic [4:0]  wb_shift;
-  logic [2:0]  wb_row;
-  logic        wb_col;
-  logic [1:0]  wb_condition;
+  // write-back tags, two stages behind the issue, then decoded into strobes
+  logic [15:0] tag [2];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag[0] <= '0;
       tag[1] <= '0;
-      tag[2] <= '0;
     end else begin
       tag[0] <= {issue && last, dest, shift, dest_row, dest_col, condition};
       tag[1] <= tag[0];
-      tag[2] <= tag[1];
     end
   end
 
-  assign wb_valid     = tag[2][15];
-  assign wb_dest      = tag[2][14:11];
-  assign wb_shift     = tag[2][10:6];
-  assign wb_row       = tag[2][5:3];
-  assign wb_col       = tag[2][2];
-  assign wb_condition = tag[2][1:0];
+  // write strobes and shift select, a stage early
+  localparam int SHIFTS [5] = '{8, 15, 16, 17, 19};
 
-  logic               wb_enable;
+  logic [15:0] x_write;
+  logic [15:0] u_write;
+  logic [1:0]  column_write;
+  logic        d_write;
+  logic        c_write;
+  logic        square0_write;
+  logic        square1_write;
+  logic        norm_write;
+  logic        score_write;
+  logic [4:0]  shift_hot;
+
+  // a write to a held column is dropped. The floor results can still change in the cycle
+  // before the write, so the strobes are formed from their next values.
+  logic allowed;
+
+  always_comb begin
+    case (tag[1][1:0])
+      COND_KEEP0: allowed = !keep0_next;
+      COND_A2:    allowed = fitting && held1_next;
+      COND_A3:    allowed = fitting ? (held1_next && held2_next) : held1_next;
+      default:    allowed = 1'b1;
+    endcase
+  end
+
+  logic       wb_valid;
+  logic [3:0] wb_dest;
+
+  assign wb_valid = tag[1][15] && allowed;
+  assign wb_dest  = tag[1][14:11];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_write       <= '0;
+      u_write       <= '0;
+      column_write  <= '0;
+      d_write       <= 1'b0;
+      c_write       <= 1'b0;
+      square0_write <= 1'b0;
+      square1_write <= 1'b0;
+      norm_write    <= 1'b0;
+      score_write   <= 1'b0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        x_write[i] <= wb_valid && wb_dest == DEST_X && tag[1][5:2] == 4'(i);
+        u_write[i] <= wb_valid && wb_dest == DEST_U && tag[1][5:2] == 4'(i);
+      end
+      for (int c = 0; c < 2; c++) begin
+        column_write[c] <= wb_valid && wb_dest == DEST_X && tag[1][2] == 1'(c);
+      end
+      d_write       <= wb_valid && wb_dest == DEST_D;
+      c_write       <= wb_valid && wb_dest == DEST_C;
+      square0_write <= wb_valid && wb_dest == DEST_SQ0;
+      square1_write <= wb_valid && wb_dest == DEST_SQ1;
+      norm_write    <= wb_valid && wb_dest == DEST_N;
+      score_write   <= wb_valid && wb_dest == DEST_SCORE;
+    end
+  end
+
+  // shifts other than the five listed are never issued and read as 17
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      shift_hot[k] <= tag[1][10:6] == 5'(SHIFTS[k]) ||
+                      (SHIFTS[k] == 17 && tag[1][10:6] != 5'd8 && tag[1][10:6] != 5'd15 &&
+                       tag[1][10:6] != 5'd16 && tag[1][10:6] != 5'd19);
+    end
+  end
+
   logic signed [45:0] result_re;
   logic signed [45:0] result_im;
+  logic [4:0]         fits24_re;
+  logic [4:0]         fits24_im;
+  logic [4:0]         fits16_re;
+  logic [4:0]         fits16_im;
   logic signed [23:0] result24_re;
   logic signed [23:0] result24_im;
   logic signed [15:0] result16_re;
   logic signed [15:0] result16_im;
 
+  // a result fits when every accumulator bit above its top bit equals the sign
   always_comb begin
-    case (wb_condition)
-      COND_KEEP0: wb_enable = wb_valid && !keep0;
-      COND_A2:    wb_enable = wb_valid && attempt2;
-      COND_A3:    wb_enable = wb_valid && attempt3;
-      default:    wb_enable = wb_valid;
-    endcase
+    result_re = '0;
+    result_im = '0;
+    for (int k = 0; k < 5; k++) begin
+      result_re = result_re | ({46{shift_hot[k]}} & (acc_re >>> SHIFTS[k]));
+      result_im = result_im | ({46{shift_hot[k]}} & (acc_im >>> SHIFTS[k]));
+    end
   end
 
-  // only five shifts are used
-  always_comb begin
-    case (wb_shift)
-      5'd8: begin
-        result_re = acc_re >>> 8;
-        result_im = acc_im >>> 8;
-      end
-      5'd15: begin
-        result_re = acc_re >>> 15;
-        result_im = acc_im >>> 15;
-      end
-      5'd16: begin
-        result_re = acc_re >>> 16;
-        result_im = acc_im >>> 16;
-      end
-      5'd19: begin
-        result_re = acc_re >>> 19;
-        result_im = acc_im >>> 19;
-      end
-      default: begin
-        result_re = acc_re >>> 17;
-        result_im = acc_im >>> 17;
-      end
-    endcase
+  for (genvar k = 0; k < 5; k++) begin : g_fits
+    assign fits24_re[k] = (&acc_re[45:23+SHIFTS[k]]) || !(|acc_re[45:23+SHIFTS[k]]);
+    assign fits24_im[k] = (&acc_im[45:23+SHIFTS[k]]) || !(|acc_im[45:23+SHIFTS[k]]);
+    assign fits16_re[k] = (&acc_re[45:15+SHIFTS[k]]) || !(|acc_re[45:15+SHIFTS[k]]);
+    assign fits16_im[k] = (&acc_im[45:15+SHIFTS[k]]) || !(|acc_im[45:15+SHIFTS[k]]);
   end
-  assign result24_re = saturate24(result_re);
-  assign result24_im = saturate24(result_im);
-  assign result16_re = saturate16(result_re);
-  assign result16_im = saturate16(result_im);
 
-  // seeding loads the two steering vectors straight from the table words
-  logic       bulk;
-  logic       bulk_col;
-  logic       bulk_word;
+  assign result24_re = |(fits24_re & shift_hot) ? result_re[23:0] : {acc_re[45], {23{!acc_re[45]}}};
+  assign result24_im = |(fits24_im & shift_hot) ? result_im[23:0] : {acc_im[45], {23{!acc_im[45]}}};
+  assign result16_re = |(fits16_re & shift_hot) ? result_re[15:0] : {acc_re[45], {15{!acc_re[45]}}};
+  assign result16_im = |(fits16_im & shift_hot) ? result_im[15:0] : {acc_im[45], {15{!acc_im[45]}}};
 
-  assign bulk      = seed_now && step >= 10'd3 && step <= 10'd6;
-  assign bulk_col  = step >= 10'd5;
-  assign bulk_word = !step[0];
+  // seeding loads the two steering vectors straight from the table words in cycles 3 to 6
+  // and sets U in cycle 1, with the wide enables registered a cycle ahead
+  logic        bulk;
+  logic        bulk_col;
+  logic [15:0] bulk_write;
+  logic        seed_begin;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bulk       <= 1'b0;
+      bulk_write <= '0;
+      seed_begin <= 1'b0;
+    end else begin
+      bulk       <= seed_now && step >= 10'd2 && step <= 10'd5;
+      seed_begin <= seed_now && step == 10'd0;
+      for (int m = 0; m < 8; m++) begin
+        for (int c = 0; c < 2; c++) begin
+          bulk_write[2*m+c] <= seed_now && step >= 10'd2 && step <= 10'd5 &&
+                               m[1] == step[0] && (step >= 10'd4) == 1'(c);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bulk_col <= step >= 10'd4;
+  end
 
   function automatic logic signed [23:0] widen(input logic [15:0] value);
     return {{2{value[15]}}, value, 6'd0};
@@ -1196,31 +1280,34 @@ module bethel_fit
   assign write_bits = magnitude_bits(result24_re) | magnitude_bits(result24_im);
 
   always_ff @(posedge core_clk) begin
-    if (seed_now && step == 10'd0) begin
+    if (seed_begin) begin
       for (int i = 0; i < 16; i++) begin
         u_re[i] <= '0;
         u_im[i] <= '0;
       end
       u_re[0] <= 16'sd32767;
       u_re[3] <= 16'sd32767;
-    end else if (wb_enable && wb_dest == DEST_U) begin
-      u_re[{wb_row, wb_col}] <= result16_re;
-      u_im[{wb_row, wb_col}] <= result16_im;
-    end
-
-    if (bulk) begin
-      for (int m = 0; m < 8; m++) begin
-        if (m[1] == bulk_word) begin
-          x_re[{3'(m), bulk_col}] <= widen(bulk_value[2*m]);
-          x_im[{3'(m), bulk_col}] <= widen(bulk_value[2*m+1]);
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (u_write[i]) begin
+          u_re[i] <= result16_re;
+          u_im[i] <= result16_im;
         end
       end
-    end else if (wb_enable && wb_dest == DEST_X) begin
-      x_re[{wb_row, wb_col}] <= result24_re;
-      x_im[{wb_row, wb_col}] <= result24_im;
     end
 
-    if (wb_enable && wb_dest == DEST_D) begin
+    // the table load and the write-back never meet
+    for (int i = 0; i < 16; i++) begin
+      if (bulk_write[i]) begin
+        x_re[i] <= widen(bulk_value[i - i % 2]);
+        x_im[i] <= widen(bulk_value[i - i % 2 + 1]);
+      end else if (x_write[i]) begin
+        x_re[i] <= result24_re;
+        x_im[i] <= result24_im;
+      end
+    end
+
+    if (d_write) begin
       d_re <= result24_re;
       d_im <= result24_im;
     end else if (load_unit_d) begin
@@ -1228,20 +1315,20 @@ module bethel_fit
       d_im <= -{{2{ub_im[15]}}, ub_im, 6'd0};
     end
 
-    if (wb_enable && wb_dest == DEST_C) begin
+    if (c_write) begin
       c_re <= result24_re;
       c_im <= result24_im;
     end
-    if (wb_enable && wb_dest == DEST_SQ0) begin
+    if (square0_write) begin
       square0 <= result24_re;
     end
-    if (wb_enable && wb_dest == DEST_SQ1) begin
+    if (square1_write) begin
       square1 <= result24_re;
     end
-    if (wb_enable && wb_dest == DEST_N) begin
+    if (norm_write) begin
       norm <= result_re[34:0];
     end
-    if (wb_enable && wb_dest == DEST_SCORE) begin
+    if (score_write) begin
       score <= result_re[32:0];
     end
   end
@@ -1264,7 +1351,7 @@ module bethel_fit
         column_bits[c] <= '0;
       end else if (bulk && bulk_col == 1'(c)) begin
         column_bits[c] <= column_bits[c] | bulk_bits;
-      end else if (wb_enable && wb_dest == DEST_X && wb_col == 1'(c)) begin
+      end else if (column_write[c]) begin
         column_bits[c] <= column_bits[c] | write_bits;
       end
 
@@ -1290,41 +1377,51 @@ module bethel_fit
   end
 
   // floor tests
+  always_comb begin
+    keep0_next = keep0;
+    held1_next = held1;
+    held2_next = held2;
+    if (test0) begin
+      keep0_next = below_floor(norm, 8'(column_scale[0]), fitting ? 5'(FIT_FLOOR) : 5'(SEED_FLOOR));
+    end
+    if (test_attempt && test_attempt_number == 2'd1) begin
+      held1_next = below_floor(norm, attempt_scale, fitting ? 5'(FIT_FLOOR) : 5'(SEED_FLOOR)) ||
+                   below_floor(norm, attempt_relative, 5'(PARALLEL_FLOOR));
+    end
+    if (test_attempt && test_attempt_number == 2'd2) begin
+      held2_next = below_floor(norm, attempt_relative, 5'(PARALLEL_FLOOR));
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       keep0 <= 1'b0;
       held1 <= 1'b0;
       held2 <= 1'b0;
     end else begin
-      if (test0) begin
-        keep0 <= below_floor(norm, 8'(column_scale[0]), fitting ? 5'(FIT_FLOOR) : 5'(SEED_FLOOR));
-      end
-      if (test_attempt && test_attempt_number == 2'd1) begin
-        held1 <= below_floor(norm, attempt_scale, fitting ? 5'(FIT_FLOOR) : 5'(SEED_FLOOR)) ||
-                 below_floor(norm, attempt_relative, 5'(PARALLEL_FLOOR));
-      end
-      if (test_attempt && test_attempt_number == 2'd2) begin
-        held2 <= below_floor(norm, attempt_relative, 5'(PARALLEL_FLOOR));
-      end
+      keep0 <= keep0_next;
+      held1 <= held1_next;
+      held2 <= held2_next;
     end
   end
 
   // smallest |I| + |Q| of the new u0, sampled from the projection of attempt 1
-  // the entry is sampled in the cycle of its read and compared in the next
+  // the entry is sampled in the cycle of its read, sized in the next and compared after that
   logic               probe_valid;
   logic [2:0]         probe_row;
   logic signed [15:0] probe_re;
   logic signed [15:0] probe_im;
-  logic [16:0]        probe_size;
-
-  assign probe_size = 17'(probe_re[15] ? -17'(probe_re) : 17'(probe_re))
-                    + 17'(probe_im[15] ? -17'(probe_im) : 17'(probe_im));
+  logic               size_valid;
+  logic [2:0]         size_row;
+  logic [16:0]        size;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;
+      size_valid  <= 1'b0;
     end else begin
       probe_valid <= probe;
+      size_valid  <= probe_valid;
     end
   end
 
@@ -1334,16 +1431,20 @@ module bethel_fit
       probe_re  <= ub_re;
       probe_im  <= ub_im;
     end
-    if (probe_valid && (probe_row == 3'd0 || probe_size < smallest_size)) begin
-      smallest      <= probe_row;
-      smallest_size <= probe_size;
+    if (probe_valid) begin
+      size_row <= probe_row;
+      size     <= 17'(probe_re[15] ? -17'(probe_re) : 17'(probe_re)) + 17'(probe_im[15] ? -17'(probe_im) : 17'(probe_im));
+    end
+    if (size_valid && (size_row == 3'd0 || size < smallest_size)) begin
+      smallest      <= size_row;
+      smallest_size <= size;
     end
   end
 
   // the root starts in the cycle the last norm product is written
   logic [34:0] root_norm;
 
-  assign root_norm = (wb_enable && wb_dest == DEST_N) ? result_re[34:0] : norm;
+  assign root_norm = (norm_write) ? result_re[34:0] : norm;
 
   bethel_fit_rsqrt u_rsqrt (
     .clk   (core_clk),
@@ -1357,11 +1458,9 @@ module bethel_fit
   logic [4:0] take_candidate;
   logic [7:0] take_q;
   logic       take;
-  logic       take_track1;
   logic       take_in_table;
   logic       take_excluded;
   logic       take_current;
-  logic [7:0] distance;
   logic       scorer_clear;
   logic       found;
   logic [6:0] best_index;
@@ -1371,14 +1470,25 @@ module bethel_fit
   logic       neighbours;
   logic       guard;
 
-  assign take_candidate = slot - 5'd3;
-  assign take_q         = candidate(take_candidate, track0, track1);
+  // candidate of the take, registered a cycle early
+  logic [7:0] candidate_q;
+  logic       candidate_track1;
+  logic [7:0] candidate_distance;
+
+  assign take_candidate     = slot - 5'd3;
+  assign candidate_q        = candidate(take_candidate, track0, track1);
+  assign candidate_track1   = take_candidate >= 5'd9;
+  assign candidate_distance = (candidate_q >= {1'b0, track0}) ? (candidate_q - {1'b0, track0}) :
+                                                                ({1'b0, track0} - candidate_q);
+
+  always_ff @(posedge core_clk) begin
+    take_q        <= candidate_q;
+    take_excluded <= candidate_track1 && (candidate_distance <= 8'(GUARD_STEPS));
+    take_current  <= candidate_q[6:0] == (candidate_track1 ? track1 : track0);
+  end
+
   assign take           = scoring && slot >= 5'd3 && position == 5'(TAKE_AT);
-  assign take_track1    = take_candidate >= 5'd9;
   assign take_in_table  = !take_q[7];
-  assign distance       = (take_q >= {1'b0, track0}) ? (take_q - {1'b0, track0}) : ({1'b0, track0} - take_q);
-  assign take_excluded  = take_track1 && (distance <= 8'(GUARD_STEPS));
-  assign take_current   = take_q[6:0] == (take_track1 ? track1 : track0);
   assign scorer_clear   = scoring && ((slot == 5'd0 && position == 5'd0) ||
                                       (slot == 5'(TRACK0_SLOT) && position == 5'(DIVIDE_AT)));
 

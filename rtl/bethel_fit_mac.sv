@@ -110,6 +110,7 @@ module bethel_fit_mac (
   // plain:  re = ar br - ai bi, im =  ar bi + ai br
   // conj B: re = ar br + ai bi, im = -ar bi + ai br
   // conj A: re = ar br + ai bi, im =  ar bi - ai br
+  logic        negative_rr;
   logic        negative_ii;
   logic        negative_ri;
   logic        negative_ir;
@@ -124,17 +125,19 @@ module bethel_fit_mac (
   logic        im_last0;
   logic        im_last1;
 
-  assign negative_ii = !(op_conj_a || op_conj_b);
-  assign negative_ri = op_conj_b;
-  assign negative_ir = op_conj_a;
-  assign re_last0    = booth_negative(op_b_re, 8, 1'b0);
+  // a subtraction negates every Booth digit, so the accumulate stage always adds
+  assign negative_rr = op_subtract;
+  assign negative_ii = !(op_conj_a || op_conj_b) ^ op_subtract;
+  assign negative_ri = op_conj_b ^ op_subtract;
+  assign negative_ir = op_conj_a ^ op_subtract;
+  assign re_last0    = booth_negative(op_b_re, 8, negative_rr);
   assign re_last1    = booth_negative(op_b_im, 8, negative_ii);
   assign im_last0    = booth_negative(op_b_im, 8, negative_ri);
   assign im_last1    = booth_negative(op_b_re, 8, negative_ir);
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
-      re_rows[i]     = booth_row(op_a_re, op_b_re, i, 1'b0);
+      re_rows[i]     = booth_row(op_a_re, op_b_re, i, negative_rr);
       re_rows[9 + i] = booth_row(op_a_im, op_b_im, i, negative_ii);
       im_rows[i]     = booth_row(op_a_re, op_b_im, i, negative_ri);
       im_rows[9 + i] = booth_row(op_a_im, op_b_re, i, negative_ir);
@@ -161,68 +164,67 @@ module bethel_fit_mac (
     .carry (im_carry)
   );
 
+  // start of an accumulation: preload plus half the final divisor, zero for later products
+  logic signed [16:0] start_preload_re;
+  logic signed [16:0] start_preload_im;
+  logic [4:0]         start_round;
+
+  always_comb begin
+    case (op_preload_kind)
+      PRELOAD_SOURCE: begin
+        start_preload_re = 17'(op_preload_re);
+        start_preload_im = 17'(op_preload_im);
+      end
+      PRELOAD_UNIT: begin
+        start_preload_re = 17'sd32768;
+        start_preload_im = '0;
+      end
+      default: begin
+        start_preload_re = '0;
+        start_preload_im = '0;
+      end
+    endcase
+  end
+
+  // only five shifts are used
+  assign start_round = {op_shift == 5'd19, op_shift == 5'd17, op_shift == 5'd16, op_shift == 5'd15, op_shift == 5'd8};
+
   // products in carry-save form
   logic [45:0]        pp_re_sum;
   logic [45:0]        pp_re_carry;
   logic [45:0]        pp_im_sum;
   logic [45:0]        pp_im_carry;
   logic               pp_valid;
-  logic               pp_first;
-  logic               pp_subtract;
-  logic [1:0]         pp_preload_kind;
-  logic signed [15:0] pp_preload_re;
-  logic signed [15:0] pp_preload_im;
-  logic [4:0]         pp_shift;
+  logic signed [16:0] pp_preload_re;
+  logic signed [16:0] pp_preload_im;
+  logic [4:0]         pp_round;
 
   always_ff @(posedge clk) begin
     pp_valid <= op_valid;
     if (op_valid) begin
-      pp_re_sum       <= re_sum;
-      pp_re_carry     <= re_carry;
-      pp_im_sum       <= im_sum;
-      pp_im_carry     <= im_carry;
-      pp_first        <= op_first;
-      pp_subtract     <= op_subtract;
-      pp_preload_kind <= op_preload_kind;
-      pp_preload_re   <= op_preload_re;
-      pp_preload_im   <= op_preload_im;
-      pp_shift        <= op_shift;
+      pp_re_sum     <= re_sum;
+      pp_re_carry   <= re_carry;
+      pp_im_sum     <= im_sum;
+      pp_im_carry   <= im_carry;
+      pp_preload_re <= op_first ? start_preload_re : '0;
+      pp_preload_im <= op_first ? start_preload_im : '0;
+      pp_round      <= op_first ? start_round : '0;
     end
   end
 
-  // the start of an accumulation: preload plus half the final divisor
-  logic [45:0] round_bit;
-  logic [45:0] base_re;
-  logic [45:0] base_im;
+  // the preload never has bits below 21, so OR is enough
+  logic [45:0] round_bits;
   logic [45:0] start_re;
   logic [45:0] start_im;
+  logic [45:0] loop_re;
+  logic [45:0] loop_im;
 
-  // only five shifts are used, and the preload never has bits below 21, so OR is enough
-  assign round_bit = (46'(pp_shift == 5'd8) << 7) | (46'(pp_shift == 5'd15) << 14) |
-                     (46'(pp_shift == 5'd16) << 15) | (46'(pp_shift == 5'd17) << 16) |
-                     (46'(pp_shift == 5'd19) << 18);
+  assign round_bits = (46'(pp_round[0]) << 7) | (46'(pp_round[1]) << 14) | (46'(pp_round[2]) << 15) |
+                      (46'(pp_round[3]) << 16) | (46'(pp_round[4]) << 18);
+  assign start_re   = loop_re | (46'(pp_preload_re) << 21) | round_bits;
+  assign start_im   = loop_im | (46'(pp_preload_im) << 21) | round_bits;
 
-  always_comb begin
-    case (pp_preload_kind)
-      PRELOAD_SOURCE: begin
-        base_re = 46'(pp_preload_re) << 21;
-        base_im = 46'(pp_preload_im) << 21;
-      end
-      PRELOAD_UNIT: begin
-        base_re = 46'd1 << 36;
-        base_im = '0;
-      end
-      default: begin
-        base_re = '0;
-        base_im = '0;
-      end
-    endcase
-  end
-
-  assign start_re = pp_first ? (base_re | round_bit) : acc_re;
-  assign start_im = pp_first ? (base_im | round_bit) : acc_im;
-
-  // start + (S + C + K), or start - (S + C + K) = start + ~S + ~C + (2 - K)
+  // start + S + C + K
   logic [45:0] add_re_rows [4];
   logic [45:0] add_im_rows [4];
   logic [45:0] add_re_sum;
@@ -230,25 +232,14 @@ module bethel_fit_mac (
   logic [45:0] add_im_sum;
   logic [45:0] add_im_carry;
 
-  always_comb begin
-    add_re_rows[0] = start_re;
-    add_im_rows[0] = start_im;
-    if (pp_subtract) begin
-      add_re_rows[1] = ~pp_re_sum;
-      add_re_rows[2] = ~pp_re_carry;
-      add_re_rows[3] = 46'd2 - PRODUCT_CONSTANT;
-      add_im_rows[1] = ~pp_im_sum;
-      add_im_rows[2] = ~pp_im_carry;
-      add_im_rows[3] = 46'd2 - PRODUCT_CONSTANT;
-    end else begin
-      add_re_rows[1] = pp_re_sum;
-      add_re_rows[2] = pp_re_carry;
-      add_re_rows[3] = PRODUCT_CONSTANT;
-      add_im_rows[1] = pp_im_sum;
-      add_im_rows[2] = pp_im_carry;
-      add_im_rows[3] = PRODUCT_CONSTANT;
-    end
-  end
+  assign add_re_rows[0] = start_re;
+  assign add_re_rows[1] = pp_re_sum;
+  assign add_re_rows[2] = pp_re_carry;
+  assign add_re_rows[3] = PRODUCT_CONSTANT;
+  assign add_im_rows[0] = start_im;
+  assign add_im_rows[1] = pp_im_sum;
+  assign add_im_rows[2] = pp_im_carry;
+  assign add_im_rows[3] = PRODUCT_CONSTANT;
 
   bethel_fit_csa_tree #(
     .ROWS  (4),
@@ -268,10 +259,40 @@ module bethel_fit_mac (
     .carry (add_im_carry)
   );
 
+  logic [45:0] total_re;
+  logic [45:0] total_im;
+
+  bethel_fit_adder #(
+    .WIDTH (46)
+  ) u_re_total (
+    .a        (add_re_sum),
+    .b        (add_re_carry),
+    .carry_in (1'b0),
+    .sum      (total_re)
+  );
+
+  bethel_fit_adder #(
+    .WIDTH (46)
+  ) u_im_total (
+    .a        (add_im_sum),
+    .b        (add_im_carry),
+    .carry_in (1'b0),
+    .sum      (total_im)
+  );
+
+  // the loop copy is cleared when the next product starts an accumulation, so the
+  // high-fanout first flag sits behind the adder and not in front of it
   always_ff @(posedge clk) begin
+    if (op_valid && op_first) begin
+      loop_re <= '0;
+      loop_im <= '0;
+    end else if (pp_valid) begin
+      loop_re <= total_re;
+      loop_im <= total_im;
+    end
     if (pp_valid) begin
-      acc_re <= add_re_sum + add_re_carry;
-      acc_im <= add_im_sum + add_im_carry;
+      acc_re <= total_re;
+      acc_im <= total_im;
     end
   end
 

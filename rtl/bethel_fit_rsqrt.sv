@@ -6,7 +6,6 @@ module bethel_fit_rsqrt (
   output logic [17:0] root
 );
 
-  logic [4:0]  count;
   logic        running;
   logic [1:0]  scale;
   logic [44:0] remainder;
@@ -36,41 +35,80 @@ module bethel_fit_rsqrt (
   assign scaled_norm = 36'(norm) << (2 * start_scale);
   assign mantissa    = scaled_norm[33:18];
 
-  // one result bit per cycle: accept bit k while (S + 2^k)^2 M <= 2^44
-  // E - G - H as E + ~G + ~H + 2 through one carry-save level
-  logic [47:0] trial_rows [4];
-  logic [47:0] trial_sum;
-  logic [47:0] trial_carry;
+  // one result bit per cycle: accept bit k while (S + 2^k)^2 M <= 2^44. T = G + H of the
+  // next step is formed for both outcomes while the trial runs, so the trial is E - T alone
+  logic [45:0] test;
+  logic [45:0] product_step;
+  logic [45:0] keep_step;
+  logic [45:0] take_rows [3];
+  logic [45:0] take_sum;
+  logic [45:0] take_carry;
+  logic [45:0] take_step;
+  logic        accept;
 
-  assign trial_rows[0] = {3'b0, remainder};
-  assign trial_rows[1] = ~{2'b0, twice_product};
-  assign trial_rows[2] = ~{2'b0, square};
-  assign trial_rows[3] = 48'd2;
-
-  bethel_fit_csa_tree #(
-    .ROWS  (4),
+  bethel_fit_adder #(
     .WIDTH (48)
   ) u_trial (
-    .rows  (trial_rows),
-    .sum   (trial_sum),
-    .carry (trial_carry)
+    .a        ({3'b0, remainder}),
+    .b        (~{2'b0, test}),
+    .carry_in (1'b1),
+    .sum      (trial)
   );
 
-  assign trial = $signed(trial_sum + trial_carry);
+  assign accept = !trial[47];
+
+  // G/2 + H when the bit is taken
+  bethel_fit_adder #(
+    .WIDTH (46)
+  ) u_product_step (
+    .a        (twice_product >> 1),
+    .b        (square),
+    .carry_in (1'b0),
+    .sum      (product_step)
+  );
+
+  // next T: G/2 + H/4, or G/2 + H + H/4 when the bit is taken
+  bethel_fit_adder #(
+    .WIDTH (46)
+  ) u_keep_step (
+    .a        (twice_product >> 1),
+    .b        (square >> 2),
+    .carry_in (1'b0),
+    .sum      (keep_step)
+  );
+
+  assign take_rows[0] = twice_product >> 1;
+  assign take_rows[1] = square;
+  assign take_rows[2] = square >> 2;
+
+  bethel_fit_csa_tree #(
+    .ROWS  (3),
+    .WIDTH (46)
+  ) u_take_rows (
+    .rows  (take_rows),
+    .sum   (take_sum),
+    .carry (take_carry)
+  );
+
+  bethel_fit_adder #(
+    .WIDTH (46)
+  ) u_take_step (
+    .a        (take_sum),
+    .b        (take_carry),
+    .carry_in (1'b0),
+    .sum      (take_step)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
-      count     <= '0;
       bit_index <= '0;
     end else if (start) begin
       running   <= 1'b1;
-      count     <= 5'd16;
       bit_index <= 4'd15;
     end else if (running) begin
       bit_index <= bit_index - 4'd1;
-      count     <= count - 5'd1;
-      if (count == 5'd1) begin
+      if (bit_index == 4'd0) begin
         running <= 1'b0;
       end
     end
@@ -80,16 +118,19 @@ module bethel_fit_rsqrt (
     if (start) begin
       scale         <= start_scale;
       remainder     <= 45'd1 << 44;
-      twice_product         <= '0;
+      twice_product <= '0;
       square        <= 46'(mantissa) << 30;
+      test          <= 46'(mantissa) << 30;
       mantissa_root <= '0;
     end else if (running) begin
-      if (!trial[47]) begin
+      if (accept) begin
         remainder                <= trial[44:0];
-        twice_product                    <= (twice_product >> 1) + square;
+        twice_product            <= product_step;
+        test                     <= take_step;
         mantissa_root[bit_index] <= 1'b1;
       end else begin
         twice_product <= twice_product >> 1;
+        test          <= keep_step;
       end
       square <= square >> 2;
     end
@@ -98,11 +139,11 @@ module bethel_fit_rsqrt (
   // result one cycle after the last bit
   logic finishing;
 
-  assign finishing = running && (count == 5'd1);
+  assign finishing = running && (bit_index == 4'd0);
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      if (!trial[47]) begin
+      if (accept) begin
         root <= 18'({mantissa_root[15:1], 1'b1}) << scale;
       end else begin
         root <= 18'(mantissa_root) << scale;

@@ -25,8 +25,22 @@ module bethel_fit_scorer (
   logic [32:0] previous_score;
   logic        previous_ok;
 
+  // score > peak from the sign of peak - score
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  bethel_fit_adder #(
+    .WIDTH (34)
+  ) u_margin (
+    .a        ({1'b0, peak}),
+    .b        (~{1'b0, score}),
+    .carry_in (1'b1),
+    .sum      (margin)
+  );
+
   assign usable     = in_table && !excluded;
-  assign better     = usable && (!found || (score > peak) || ((score == peak) && current));
+  assign better     = usable && (!found || margin[33] || ((score == peak) && current));
   assign neighbours = found && left_ok && right_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -552,6 +552,11 @@ module bethel_doa_tb;
 
   // resets
   task automatic reset_all();
+    // start from a falling edge, so that every asynchronous reset acts, also behind closed clock gates
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    wait_core(2);
+    @(negedge ck_ring);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     wait_core(6);

@@ -132,7 +132,7 @@ Arithmetic
 
 The multiply-accumulate takes a complex operand A with 24-bit parts and a complex operand B with 17-bit parts, optionally conjugated. The products are exact. An accumulation of one or more products starts from a preload plus 2^(s-1) and ends with a shift right by s, so the result is floor((preload + sum + 2^(s-1)) / 2^s), rounded half up, and is then saturated to the width of its destination. The accumulator has 46 bits, which holds every sum below without overflow.
 
-The pipeline has an operand register, a product stage, an accumulate stage and a write-back stage, so a result written by an operation issued in cycle t can be used by an operation issued in cycle t+4. The product stage writes the real part (two products) and the imaginary part (two products) each as 18 radix-4 Booth rows and one row of sign corrections, and reduces them by 3:2 compressors to a sum and a carry. The accumulate stage adds these, the sign-extension constant and the start value in one more compressor level and a single carry-propagate adder. Conjugates and the subtraction of the orthogonalization only change which rows are inverted.
+The pipeline has an operand register, a product stage, an accumulate stage and a write-back stage, so a result written by an operation issued in cycle t can be used by an operation issued in cycle t+4. The product stage writes the real part (two products) and the imaginary part (two products) each as 18 radix-4 Booth rows and one row of sign corrections, and reduces them by 3:2 compressors to a sum and a carry. The accumulate stage adds these, the sign-extension constant and the start value in one more compressor level and a single carry-propagate adder. Conjugates and the subtraction of the orthogonalization only change the signs of the Booth digits, so the accumulate stage always adds. The accumulator is held twice. The copy that feeds the next product is cleared in the cycle before the first product of an accumulation, which keeps the start-of-accumulation select out of the adder loop, and the other copy holds the result for the write-back. Every carry-propagate adder of the unit (bethel_fit_adder) is a Han-Carlson prefix adder written out gate by gate, since the mapper otherwise builds ripple chains. The write-back destination, including the test that drops a write to a held column, is decoded a cycle early into one write strobe per register, and the result is shifted and saturated from the accumulator with a one-hot shift select.
 
 A column is eight complex 24-bit entries. Its exponent e is the number of leading zeros of the OR over all its parts of v (for v >= 0) or NOT v (for v < 0), taken over the 23 bits below the sign, so e is 0 to 22, and 23 for a column of zeros. Shifting every part left by e keeps it inside 24 bits and brings the largest to bit 22. The normalized 16-bit entry is (v << e) >> 8, an arithmetic shift. The factor exponent eR is taken the same way over all 72 parts of R, and R' = R << eR.
 
@@ -186,7 +186,7 @@ A column is eight complex 24-bit entries. Its exponent e is the number of leadin
      - 24 bit
      - 19
    * - score
-     - Re((q0, q1) (w0, -w1)) = w0 q0 + w1 q1
+     - Re((q0, q1) conj(w0, w1)) = w0 q0 + w1 q1
      - 8
      - 33 bit
      - 26
@@ -225,7 +225,7 @@ The fit floor of 16 holds a column whose eigenvalue lies more than 2^16 below th
 Reciprocal square root
 ^^^^^^^^^^^^^^^^^^^^^^
 
-For a squared norm N at binary point 30 the unit takes t = 0 when N >= 2^32, t = 1 when N >= 2^30 and t = 2 otherwise, and the 16-bit mantissa M = ((N << 2t) >> 18) mod 2^16. S is the largest 16-bit integer with S^2 M <= 2^44, found one bit per cycle from bit 15 down. The recurrence keeps the remainder E = 2^44 - S^2 M and the terms G = 2^(k+1) S M and H = 2^(2k) M. Bit k is set when E - G - H >= 0, and then E becomes E - G - H and G becomes G/2 + H, otherwise G becomes G/2. H is divided by 4 every step, and every step is exact. The result r = S << t is 1/sqrt(N / 2^30) at binary point 16. The unit takes 16 cycles and its result can be used 17 cycles after its start.
+For a squared norm N at binary point 30 the unit takes t = 0 when N >= 2^32, t = 1 when N >= 2^30 and t = 2 otherwise, and the 16-bit mantissa M = ((N << 2t) >> 18) mod 2^16. S is the largest 16-bit integer with S^2 M <= 2^44, found one bit per cycle from bit 15 down. The recurrence keeps the remainder E = 2^44 - S^2 M and the terms G = 2^(k+1) S M and H = 2^(2k) M. Bit k is set when E - G - H >= 0, and then E becomes E - G - H and G becomes G/2 + H, otherwise G becomes G/2. H is divided by 4 every step, and every step is exact. The sum T = G + H of the next step is formed for both outcomes while the current bit is decided (G/2 + H + H/4 when it is set, G/2 + H/4 otherwise), so each step needs only the subtraction E - T before its decision. The result r = S << t is 1/sqrt(N / 2^30) at binary point 16. The unit takes 16 cycles and its result can be used 17 cycles after its start.
 
 Gram-Schmidt
 ~~~~~~~~~~~~
@@ -268,7 +268,7 @@ The peak's neighbours are the candidates q-1 and q+1 of the same window. The fra
 Interpolation
 ^^^^^^^^^^^^^
 
-With the left, peak and right scores sl, s0 and sr, the curvature D = 2 s0 - sl - sr and the slope n = sr - sl give the vertex offset n / (2D) in table steps. The divider forms Q = floor((512 abs(n) + D) / (2D)) by restoring division with nine quotient bits, and the fraction is Q with the sign of n, in 1/512 of a step, rounded half away from zero. It is 0 when D <= 0. Since the peak is not below its neighbours, abs(n) <= D and the fraction lies between -256 and 256.
+With the left, peak and right scores sl, s0 and sr, the curvature D = 2 s0 - sl - sr and the slope n = sr - sl give the vertex offset n / (2D) in table steps. The divider forms Q = floor((512 abs(n) + D) / (2D)) by restoring division with nine quotient bits (the trial subtraction of the next step is formed for both outcomes during each step), and the fraction is Q with the sign of n, in 1/512 of a step, rounded half away from zero. It is 0 when D <= 0. Since the peak is not below its neighbours, abs(n) <= D and the fraction lies between -256 and 256.
 
 .. list-table:: Angle encoding
    :header-rows: 1
@@ -392,13 +392,13 @@ Registers
      - 768
      - working columns, 8 x 2 complex 24-bit entries: W, then V in place, then the column 1 candidate
    * - multiply-accumulate
-     - 440
-     - operands, carry-save products, accumulators
+     - 534
+     - operands, carry-save products, two accumulators
    * - angle-table and factor read registers
      - 176
      - loaded on every edge of their gate
    * - reciprocal square root, divider, scorer
-     - 470
+     - 560
      - sequential units
 
 Verification
@@ -431,6 +431,6 @@ tests/fit/run.sh builds the unit testbench with Verilator and the kit's SRAM mod
    * - fallback
      - rank-one factor along the previous u1, column 1 reaches candidate 3
 
-tb_mac checks bethel_fit_mac alone against 64-bit products for 20,000 operand pairs, with the extreme values of both ports, all three conjugate modes and subtraction.
+tb_mac checks bethel_fit_mac alone against 64-bit arithmetic for 20,000 operand pairs in accumulations of one to eight products, with the extreme values of both ports, all three conjugate modes and subtraction.
 
 The steering vectors are those of an eight-beam uniform line, a_m(q) = 0.35 exp(j pi m (q - 64)/64), and the factors are Cholesky factors of source covariances. The testbench prints FIGURE fit_cycles 713 and FIGURE seed_cycles 124.

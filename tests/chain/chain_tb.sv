@@ -302,6 +302,10 @@ module chain_tb;
     errors = 0;
     checks = 0;
     stream_on = 1'b0;
+    // start from a falling edge, so that every asynchronous reset acts, also behind closed clock gates
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    @(negedge ck_ring);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     repeat (4) @(negedge ck_ring);

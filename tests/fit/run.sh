@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-WORK=/var/cache/bethel/work/fit
+WORK=${WORK:-/var/cache/bethel/work/fit}
 SRAM=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 THREADS=${THREADS:-2}
 
@@ -16,6 +16,7 @@ verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/rtl/bethel_clock_gate.sv" \
   "$ROOT/rtl/bethel_sram_64x64.sv" \
   "$ROOT/rtl/bethel_sram_256x64.sv" \
+  "$ROOT/rtl/bethel_fit_adder.sv" \
   "$ROOT/rtl/bethel_fit_csa_tree.sv" \
   "$ROOT/rtl/bethel_fit_mac.sv" \
   "$ROOT/rtl/bethel_fit_rsqrt.sv" \
@@ -39,6 +40,7 @@ failed=0
 # multiplier alone, against 64-bit products
 verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_mac -Mdir "$WORK/mac_obj" -o tb_mac \
+  "$ROOT/rtl/bethel_fit_adder.sv" \
   "$ROOT/rtl/bethel_fit_csa_tree.sv" \
   "$ROOT/rtl/bethel_fit_mac.sv" \
   "$ROOT/tests/fit/tb_mac.sv" > "$WORK/mac_build.log" 2>&1 &&

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// bethel_fit_mac against 64-bit products, corner operands included
+// bethel_fit_mac against 64-bit products and sums, corner operands included
 module tb_mac;
 
   logic               clk = 1'b0;
@@ -18,7 +18,7 @@ module tb_mac;
 
   always #5 clk = !clk;
 
-  // shift 8 starts every accumulation at 128
+  // shift 8 starts every accumulation at 128, runs of up to eight products
   bethel_fit_mac dut (
     .clk          (clk),
     .issue        (issue),
@@ -74,6 +74,8 @@ module tb_mac;
     longint pr;
     longint pi;
     int     mode;
+    longint sum_re;
+    longint sum_im;
 
     issue    = 1'b0;
     conj_a   = 1'b0;
@@ -96,6 +98,7 @@ module tb_mac;
       conj_a   = mode == 1;
       conj_b   = mode == 2;
       subtract = $urandom % 2 == 1;
+      first    = (n % 8 == 0) || ($urandom % 3 == 0);
       issue    = 1'b1;
       if (mode == 1) begin
         ai = -ai;
@@ -109,8 +112,14 @@ module tb_mac;
         pr = -pr;
         pi = -pi;
       end
-      expect_re.push_back(pr + 128);
-      expect_im.push_back(pi + 128);
+      if (first) begin
+        sum_re = 128;
+        sum_im = 128;
+      end
+      sum_re = sum_re + pr;
+      sum_im = sum_im + pi;
+      expect_re.push_back(sum_re);
+      expect_im.push_back(sum_im);
     end
     @(negedge clk);
     issue = 1'b0;
