@@ -1,5 +1,6 @@
 # Bethel-DOA block build: unit benches, sign-off runs and the physical flow
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 BETHEL_ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/bethel_doa.toml
 

@@ -1,0 +1,66 @@
+BETHEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_OUT ?= $(BETHEL_ROOT)/build/bethel_doa
+FLOW_THREADS ?= 8
+ORFS_WORK = $(FLOW_OUT)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/bethel_doa/base
+
+# synthesis through the stock flow
+ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BETHEL_ROOT)/flow/config.mk \
+  BETHEL_ROOT=$(BETHEL_ROOT) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
+
+SYNTH_SOURCES = $(wildcard $(BETHEL_ROOT)/rtl/*.sv) $(BETHEL_ROOT)/flow/config.mk
+$(FLOW_OUT)/synth.v: $(SYNTH_SOURCES)
+	mkdir -p $(FLOW_OUT)
+	rm -f $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/bethel_doa/base/synth_stat.txt $(FLOW_OUT)/synth_stat.txt
+
+# floorplan to placement on the project's own scripts
+OPENROAD_RUN = cd $(BETHEL_ROOT) && FLOW_OUT=$(FLOW_OUT) openroad -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_TCL = $(BETHEL_ROOT)/flow
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_TCL)/floorplan.tcl $(FLOW_TCL)/load.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl
+
+$(FLOW_OUT)/macros.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_TCL)/macros.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/macros.log flow/macros.tcl
+
+$(FLOW_OUT)/pins.odb: $(FLOW_OUT)/macros.odb $(FLOW_TCL)/pins.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/pins.log flow/pins.tcl
+
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/pins.odb $(FLOW_TCL)/scan_replace.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/scan.log flow/scan_replace.tcl
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/scan.odb $(FLOW_TCL)/pdn.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/pdn.log flow/pdn.tcl
+
+# global placement, scan chains and detailed placement in one session, saving global.odb and chains.odb on the way
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/place.log flow/place.tcl
+
+$(FLOW_OUT)/placed_timing.rpt: $(FLOW_OUT)/placed.odb $(FLOW_TCL)/report_timing.tcl
+	$(OPENROAD_RUN) -log $(FLOW_OUT)/placed_timing.log flow/report_timing.tcl
+
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb $(FLOW_TCL)/layout_image.py
+	LAYOUT_DEF=$(FLOW_OUT)/placed.def LAYOUT_PNG=$@ klayout -zz -r $(FLOW_TCL)/layout_image.py
+
+.PHONY: synth floorplan place placed-timing layout-image check-floorplan check-floorplan-case
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/pdn.odb
+place: $(FLOW_OUT)/placed.odb
+placed-timing: $(FLOW_OUT)/placed_timing.rpt
+layout-image: $(FLOW_OUT)/placed.png
+
+CHECK_FLOORPLAN = openroad -python -no_splash -exit $(FLOW_TCL)/check_floorplan.py
+
+check-floorplan: $(FLOW_OUT)/placed.odb
+	$(CHECK_FLOORPLAN) $(FLOW_OUT)/placed.odb
+
+# the check must reject a database with a misplaced SRAM and a shifted stream pin
+check-floorplan-case: $(FLOW_OUT)/placed.odb
+	$(OPENROAD_RUN) tests/cases/floorplan/sram_on_edge.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_OUT)/floorplan_case.odb > $(FLOW_OUT)/floorplan_case.log
+	grep -q "working factor .* from the west or east edge" $(FLOW_OUT)/floorplan_case.log
+	grep -q "working factor is placed R0, expected MX" $(FLOW_OUT)/floorplan_case.log
+	grep -q "strm_in_data\[5\] and strm_out_data\[5\] lie at different offsets" $(FLOW_OUT)/floorplan_case.log

@@ -1,0 +1,31 @@
+source flow/load.tcl
+read_stage pdn
+read_constraints
+set_routing_layers -signal Metal2-Metal5
+# the platform's exclusions: clock gates come only from the RTL
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# global placement
+global_placement -timing_driven -density 0.60
+write_stage global
+
+source flow/scan_chains.tcl
+write_stage chains
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# setup repair
+# with a margin, since the legalization that follows costs slack on long paths
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage placed
+write_def $flow_out/placed.def
