@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that reached a stage or decided something is listed here, newest last. Slack is in ns at the slow corner (setup) and the fast corner (hold), with 5% derates and 0.2 ns setup uncertainty. Hold before the clock tree is with ideal clocks and before any hold repair. Area is standard-cell area in um2 without the SRAMs. A dash means the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - r01 trial synthesis, ROTATORS 2
+     - early units
+     - synthesis, placement
+     - -4.80
+     - -26,759
+     - -
+     - -
+     - -
+     - 100,255
+     - 1,8e6 (with buffers)
+   * - r02 first placement, ROTATORS 1
+     - df5cd64 to 6cd2300
+     - placement
+     - -0.577
+     - -49.6
+     - -0.602
+     - -
+     - -
+     - 91,813
+     - -
+   * - r03 placement with repair and the pipelined fit
+     - 8b5de52
+     - placement
+     - -0.107
+     - -0.107
+     - -0.590
+     - -
+     - -
+     - 91,813
+     - 1,249,321 (synthesized, scan and ties counted)
+
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst.
