@@ -1,4 +1,4 @@
-include = "signoff/bethel_doa.limits.toml"
+include = ["signoff/bethel_doa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -40,3 +40,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through a two-stage synchronizer"
+
+[power]
+workload = "test=workload"
+from_ns = "load_end_ns"
+to_ns = "workload_end_ns"
