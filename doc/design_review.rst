@@ -137,3 +137,41 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - With no candidate left track 1 keeps its index with fraction 0 and sets the guard flag. The fraction is also 0 when the guard excluded a neighbour of the peak.
      - tests/fit and bench test=tracking, guard_empty and guard_neighbour
+
+Known weaknesses
+----------------
+
+The following were found while the design was built and tested. They are not fixed, and each is open unless a later run record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 25 25
+
+   * - id
+     - weakness
+     - effect
+     - covered by
+   * - W1
+     - A ring reset in the same ck_core cycle in which the core sees enable rise resets the configuration while the core copies it, so the copy can mix old and reset bits (k of 0 or 15 is possible).
+     - One short run with a wrong copy until the fallen enable drains the core. The next enable clears both factors.
+     - not tested, since the window is one ck_core cycle
+   * - W2
+     - After a core reset the status sender waits 31 ck_core cycles (215 ns) before it raises a new request, which relies on three ck_ring periods (120 ns) being shorter.
+     - A ck_ring slower than about 14 MHz could let the ring capture a status copy that is changing.
+     - tests/ring at 25 MHz only
+   * - W3
+     - Truncating forgetting leaves each positive factor entry at up to 2^k - 1 LSBs, and the fit's norm floor is relative to the largest entry. A factor that has decayed to this residue after the signal stops is fitted as if it held a signal.
+     - Tracks may wander on a residue instead of being held.
+     - not tested
+   * - W4
+     - A core reset between the table receiver's capture and the SRAM write loses that table write.
+     - Tables being loaded during a core reset must be loaded again, as the interface specification states.
+     - bench test=core_reset accepts either outcome
+   * - W5
+     - Every flop without a reset gets its own tie cell, since every IHP flop has a reset pin (9,773 tie cells, about 71,000 um2).
+     - Area, and the outline that follows from it.
+     - r03
+   * - W6
+     - The Metal5 straps cover only the SRAMs. Straps across the whole core stopped the grid generator (PDN-0179), so standard cells are fed from Metal1 rails through via stacks to the TopMetal1 pins.
+     - Static drop, which sign-off measures.
+     - sign-off ir
