@@ -98,8 +98,14 @@ def angle_writes(vectors, indices):
         }
         for (table, word), (high, low) in sorted(words.items()):
             base = 0x400 | (table << 9) | (word << 1)
-            writes.append((base | 1, high))
-            writes.append((base, low))
+            # odd points write the lower half first, so that each half is written after the other
+            # somewhere, and a half write that reaches into the other half shows in the fits
+            if p % 2:
+                writes.append((base, low))
+                writes.append((base | 1, high))
+            else:
+                writes.append((base | 1, high))
+                writes.append((base, low))
     return writes
 
 
@@ -326,6 +332,8 @@ def cases():
                             [Source(400, table_sine(2))], 3, 8),
             regular_session("track_guard_neighbour", config(8, 6, 0x8000, 0x8000, 60, 62),
                             [Source(400, table_sine(63))], 3, 9),
+            regular_session("track_tie", config(8, 6, 0x0000, 0x0000, 60, 80), two, 3, 22),
+            regular_session("track_faint", config(8, 6, 0x0002, 0x0001, 72, 48), two, 3, 31),
         ],
         "config": [
             regular_session("config_first", config(8, 6, 0x8000, 0x8000, 72, 48), two, 3, 10),
@@ -338,6 +346,7 @@ def cases():
             regular_session("config_gap", config(7, 6, 0x8000, 0x8000, 72, 48), two, 5, 15, interval=300,
                             first=FIRST_SOP + 54),
             regular_session("config_silent", config(8, 6, 0x8000, 0x8000, 66, 52), [], 2, 21, until=0),
+            regular_session("config_drain", config(8, 6, 0x8000, 0x8000, 72, 48), two, 2, 23, until=1800),
         ],
         "core_reset": [
             regular_session("core_reset_before", config(8, 6, 0x8000, 0x8000, 72, 48), two, 3, 16),

@@ -738,14 +738,18 @@ module bethel_doa_tb;
     end
   endtask
 
-  // the core must be idle within 1,100 cycles of seeing the disable; the margin covers the
-  // write, the synchronizers and the status reads
+  // the core must be idle within 720 cycles of seeing the disable; the margin covers the
+  // synchronizers and one status read
+  localparam int DRAIN_CYCLES = 720;
+  localparam int DRAIN_MARGIN = 200;
+
   task automatic disable_and_drain(input string what);
     int unsigned start;
     reg_write(REG_CONTROL, 32'd0);
     start = cycle;
     wait_core_idle(what);
-    check(cycle - start < 1100 + 200, $sformatf("%s: idle %0d cycles after the disable", what, cycle - start));
+    $display("%s: idle %0d cycles after the disable", what, cycle - start);
+    check(cycle - start < DRAIN_CYCLES + DRAIN_MARGIN, $sformatf("%s: idle %0d cycles after the disable", what, cycle - start));
     wait_stream_done();
     check(report_expect.size() == 0, $sformatf("%s: %0d expected reports missing", what, report_expect.size()));
     report_expect.delete();
@@ -853,6 +857,8 @@ module bethel_doa_tb;
     run_session("track_same", 1'b0, 1'b1);
     run_session("track_guard_empty", 1'b0, 1'b1);
     run_session("track_guard_neighbour", 1'b0, 1'b1);
+    run_session("track_tie", 1'b0, 1'b1);
+    run_session("track_faint", 1'b0, 1'b1);
     check_core_counters("tracking");
     check_counters("tracking");
   endtask
@@ -905,6 +911,7 @@ module bethel_doa_tb;
   task automatic test_core_reset();
     logic [31:0]  value;
     int unsigned  first_after;
+    int unsigned  restart;
     int           packet;
 
     reset_all();
@@ -988,9 +995,14 @@ module bethel_doa_tb;
     end
     session_base = report_taken;
     timer_zero = first_after + 3;
+    restart = timer_zero;
     first_report = report_rise.size();
     post_beats(0, case_config[4], timer_zero);
     check_alignment("core_reset_after");
+
+    // the synchronizer first samples the enable at the end of the first cycle after the reset,
+    // so the first active cycle is exactly three cycles later
+    check(timer_zero == restart, $sformatf("core reset: first active cycle %0d, expected %0d", timer_zero, restart));
     wait_reports(case_config[5], timer_zero + 1024 * case_config[5] + 64, "core_reset_after");
     expect_snapshot_drops = case_config[7];
     check_core_counters("core reset");
@@ -1227,7 +1239,8 @@ module bethel_doa_tb;
     start = cycle;
     wait_stream_done();
     wait_core_idle("disable with a report waiting");
-    check(cycle - start < 1100 + 200, $sformatf("disable: idle after %0d cycles", cycle - start));
+    $display("disable with a report waiting: idle %0d cycles after the disable", cycle - start);
+    check(cycle - start < DRAIN_CYCLES + DRAIN_MARGIN, $sformatf("disable: idle after %0d cycles", cycle - start));
     table_same(1);
     reg_write(REG_FORGET, 32'd9);
     reg_expect(REG_FORGET, 32'd9, "FORGET after disable with a report waiting");
@@ -1252,7 +1265,30 @@ module bethel_doa_tb;
 
     // one snapshot every 300 cycles, then none at all
     run_session("config_gap", 1'b0, 1'b1);
-    run_session("config_silent", 1'b0, 1'b1);
+    run_session("config_silent", 1'b0, 1'b0);
+
+    // disabled early in a period with no snapshot stored and the last fit done, so nothing is left
+    // to finish and the core goes idle at once
+    wait_until_cycle(timer_zero + 2048 + 16);
+    reg_write(REG_CONTROL, 32'd0);
+    start = cycle;
+    wait_core_idle("disable with no work");
+    $display("disable with no work: idle %0d cycles after the disable", cycle - start);
+    check(cycle - start < DRAIN_MARGIN, $sformatf("disable with no work: idle %0d cycles after the disable", cycle - start));
+    check(report_expect.size() == 0, "config_silent: expected reports missing");
+
+    // disabled after the last report with a snapshot taken at timer 768: its fold ends at timer
+    // 364 of the next period, and no fit may start at timer 128 to keep the core active to 841
+    run_session("config_drain", 1'b0, 1'b0);
+    reg_write(REG_CONTROL, 32'd0);
+    start = cycle;
+    wait_core_idle("disable during a fold");
+    $display("disable during a fold: idle %0d cycles after the disable, at timer %0d", cycle - start,
+             cycle - timer_zero - 2048);
+    check(cycle < timer_zero + 2048 + 128 + 713, $sformatf("disable during a fold: idle at timer %0d of the next period",
+                                                        cycle - timer_zero - 2048));
+    wait_stream_done();
+    check(report_expect.size() == 0, "config_drain: expected reports missing");
     check_core_counters("config");
     check_counters("config");
   endtask
