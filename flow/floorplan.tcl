@@ -28,18 +28,15 @@ foreach inst [$block getInsts] {
 
 # the factor 1.18 leaves room for the clock tree, repair and hold buffers at 54% utilization
 set core_area [expr {($sram_area + 1.18 * $cell_area) / 0.54}]
+puts [format "outline formula: sram %.0f um2, cells %.0f um2, core %.0f um2" $sram_area $cell_area $core_area]
+
+# frozen outline
+# computed by the formula above from the netlist of the RTL freeze; the tree and repair then grew the cells by 1.15
 set margin_x 4.8
 set margin_y 3.78
-
-# a die of 2k by 3k whose core, inset by the margins, has that area; then whole sites and rows
-set b [expr {-(4 * $margin_y + 6 * $margin_x)}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set k [expr {(-$b + sqrt($b * $b - 24 * $c)) / 12}]
-set die_width [expr {ceil(2 * $k / 0.48) * 0.48}]
-set core_height [expr {ceil((3 * $k - 2 * $margin_y) / 3.78) * 3.78}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: sram %.0f um2, cells %.0f um2, core %.0f um2, die %.2f x %.2f um" \
-  $sram_area $cell_area $core_area $die_width $die_height]
+set die_width 1531.68
+set die_height 2298.24
+puts [format "outline: die %.2f x %.2f um" $die_width $die_height]
 
 # kept in the database for the utilization check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
