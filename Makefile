@@ -5,6 +5,8 @@ BETHEL_ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/bethel_doa.toml
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/checks/checks.mk
 
 .PHONY: all test unit cases lint bench-local signoff-function early signoff clean-signoff
 
@@ -35,7 +37,7 @@ bench-local:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # constraints and taps on the placed database
 early: $(FLOW_OUT)/placed.odb
