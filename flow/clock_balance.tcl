@@ -1,0 +1,155 @@
+proc um {value} { return [ord::microns_to_dbu $value] }
+proc microns {value} { return [ord::dbu_to_microns $value] }
+
+# clock buffers
+# made in the database, so that their names are exactly the ones given here
+proc clock_buffer {name net loads x y {cell sg13g2_buf_16}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [um [expr {round($x / 0.48) * 0.48}]] [um [expr {floor($y / 3.78) * 3.78 + 3.78}]]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# sink latency
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock ck_core -clock_pins] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  foreach pin [get_pins */A_CLK] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc sinks_below {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {_(buf|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc branch_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(.*)_0$} [$inst getName]] && ![regexp {^clock_(trunk|gated|sram)_} [$inst getName]]
+        && ![string match *_pad_* [$inst getName]]} {
+      lappend names [regsub {^clock_(.*)_0$} [$inst getName] {\1}]
+    }
+  }
+  return $names
+}
+
+proc branch_latency {} {
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals]
+  set latency {}
+  foreach name [branch_names] {
+    set values {}
+    foreach sink [sinks_below [[[$block findInst clock_${name}_0] findITerm X] getNet]] {
+      if {[dict exists $arrivals $sink]} {
+        lappend values [dict get $arrivals $sink]
+      }
+    }
+    dict set latency $name [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  return $latency
+}
+
+# padding
+# the early branches get buffers ahead of their tap, so that every branch ends near the latest one
+# but not past the limit; a buffer of the pad chain adds about 0.1 ns at the slow corner
+set pad_step 0.1
+proc balance_branches {estimate {limit 100.0}} {
+  global pad_step
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    set latency [branch_latency]
+    set latest 0.0
+    dict for {name figures} $latency {
+      set latest [expr {max($latest, [lindex $figures 1])}]
+    }
+    set latest [expr {min($latest, $limit)}]
+    set padded 0
+    dict for {name figures} $latency {
+      lassign $figures early late count
+      set count [expr {max(0, int(floor(($latest - $late) / $pad_step)))}]
+      puts [format "branch %-10s %5d sinks  %.3f to %.3f ns  %d pad buffers" $name [lindex $figures 2] $early $late $count]
+      set tap [$block findInst clock_${name}_0]
+      lassign [$tap getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set input [$tap findITerm A]
+        set index [llength [get_cells -quiet clock_${name}_pad_*]]
+        clock_buffer clock_${name}_pad_$index [$input getNet] [list $input] [microns $x] [microns $y] sg13g2_buf_2
+        incr padded
+      }
+    }
+    if {$padded == 0} {
+      break
+    }
+    {*}$estimate
+  }
+}
+
+# sram clock pins
+# each SRAM waits for the earliest register of its own tree, so that it never clocks later than its
+# read registers and stays inside the skew of the tree
+proc balance_srams {} {
+  global pad_step
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set net [$clock_pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    while {![regexp {^clock_gated_} [$driver getName]]} {
+      set driver [[[$driver findITerm A] getNet] getFirstOutput]
+      set driver [$driver getInst]
+    }
+    set registers {}
+    foreach sink [sinks_below [[$driver findITerm X] getNet]] {
+      if {![[[$sink getInst] getMaster] isBlock] && [dict exists $arrivals $sink]} {
+        lappend registers [dict get $arrivals $sink]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$registers]
+    set arrival [dict get $arrivals $clock_pin]
+    set count [expr {max(0, int(floor(($earliest - $arrival - 0.05) / $pad_step)))}]
+    puts [format "sram %-32s clock %.3f ns, registers from %.3f ns, %d pad buffers" [$inst getName] $arrival $earliest $count]
+    lassign [$clock_pin getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set index [llength [get_cells -quiet clock_sram_[$inst getId]_*]]
+      clock_buffer clock_sram_[$inst getId]_$index [$clock_pin getNet] [list $clock_pin] [microns $x] [microns $y] sg13g2_buf_2
+    }
+  }
+}

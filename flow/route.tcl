@@ -1,0 +1,67 @@
+source flow/load.tcl
+source flow/figures.tcl
+read_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_thread_count 6
+
+# layers
+# signals stay on Metal2 to Metal5, since TopMetal1 carries the supply pins, and clocks keep off
+# the resistive Metal2
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+# crowding Metal2 slows the detailed router most, so it gets the largest reduction
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+# no -allow_congestion: an overflow stops the stage with the congestion report written
+global_route -congestion_iterations 50 -congestion_report_file $flow_out/congestion.rpt -verbose
+write_stage groute
+
+# timing at global route
+estimate_parasitics -global_routing
+report_figures groute
+
+# electrical repair with global-route parasitics
+# setup and hold wait for the extracted parasitics of the eco stage, since timing repair on
+# incremental global routes made no pass at all within eight minutes at this size
+global_route -start_incremental
+repair_design
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_out/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_figures repaired
+
+# antennas
+# repair before detailed routing stopped with GRT-0183 (heap underflow) while rerouting a hold
+# buffer's net into an SRAM pin, so the routed design is checked and repaired in the eco stage
+# detailed route
+detailed_route -output_drc $flow_out/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $flow_out/antenna.rpt
+write_stage routed
+
+# fill
+# plain fill cells only, since the kit's decap cells break M1.b beside routed wires
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+check_placement -verbose
+
+write_stage final
+write_def $flow_out/final.def
+write_sdc -no_timestamp $flow_out/final.sdc
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_out/final.spef
+read_spef -corner slow $flow_out/final.spef
+read_spef -corner fast $flow_out/final.spef
+report_figures final
