@@ -6,9 +6,9 @@ The chip places four instances of bethel_doa in one row, abutted west to east, o
 Abutment
 --------
 
-The stream and ring pins are on Metal3. Every west pin and the east pin of the same bit lie at the same offset from the south edge, with the same shape, so that an instance's outputs meet its east neighbour's inputs without any routing between them. The offsets are written by flow/pins.tcl, which places each west pin and gives its east partner the same offset. The pins are 2.52 um apart. They start 40 um below the north SRAM band with ring_in_frame, strm_in_sop and strm_in_valid and run south through ring_in_data and strm_in_data, most significant bit first. No SRAM comes closer than 20 um to the west or east edge, because the shapes that the kit's SRAMs carry up to their own sides would otherwise meet those of the neighbour.
+The stream and ring pins are on Metal3. Every west pin and the east pin of the same bit lie at the same offset from the south edge, with the same shape, so that an instance's outputs meet its east neighbour's inputs without any routing between them. The offsets are written by flow/pins.tcl, which places each west pin and gives its east partner the same offset. Each pin is 0.3 um wide and reaches 1.0 um into the die, and the pins are 2.52 um apart. They start about 40 um below the north SRAM band with ring_in_frame, strm_in_sop and strm_in_valid and run south through ring_in_data and strm_in_data, most significant bit first. No SRAM comes closer than 20 um to the west or east edge, because the shapes that the kit's SRAMs carry up to their own sides would otherwise meet those of the neighbour.
 
-The offsets in the tables below are to be filled from the placed database once the outline is frozen.
+The offsets below are those of the pin centres in the placed database, for a die 2298.24 um high. Within a bus, bit i lies 2.52 um further south than bit i+1.
 
 .. list-table::
    :header-rows: 1
@@ -19,33 +19,33 @@ The offsets in the tables below are to be filled from the placed database once t
      - bits
      - layer
      - offset from the south edge (um)
-   * - strm_in_data
-     - strm_out_data
-     - 96
-     - Metal3
-     - to be filled from the placed database
-   * - strm_in_valid
-     - strm_out_valid
-     - 1
-     - Metal3
-     - to be filled from the placed database
-   * - strm_in_sop
-     - strm_out_sop
-     - 1
-     - Metal3
-     - to be filled from the placed database
-   * - ring_in_data
-     - ring_out_data
-     - 8
-     - Metal3
-     - to be filled from the placed database
    * - ring_in_frame
      - ring_out_frame
      - 1
      - Metal3
-     - to be filled from the placed database
+     - 2135.28
+   * - strm_in_sop
+     - strm_out_sop
+     - 1
+     - Metal3
+     - 2132.76
+   * - strm_in_valid
+     - strm_out_valid
+     - 1
+     - Metal3
+     - 2130.24
+   * - ring_in_data
+     - ring_out_data
+     - 8
+     - Metal3
+     - 2127.72 for bit 7 to 2110.08 for bit 0
+   * - strm_in_data
+     - strm_out_data
+     - 96
+     - Metal3
+     - 2107.56 for bit 95 to 1868.16 for bit 0
 
-The south-edge pins are placed by flow/pins.tcl on Metal4, evenly spaced between 20 um east of the west SRAM column and 20 um short of the east edge, in the order of the second table below. ck_core sits at the foot of the SRAM-free corridor, and the report pins lie east of it next to the report register. Their offsets are to be filled from the placed database in the same way.
+The south-edge pins are placed by flow/pins.tcl on Metal4, in the order of the second table below. Each is 0.3 um wide and reaches 1.0 um into the die. The first lies 20 um east of the west SRAM column, and the pitch of 7.68 um is the largest multiple of the 0.48 um track pitch that fits all 88 pins before a point 20 um short of the east edge, so the last pin lies 38.88 um from that edge. ck_core sits at the foot of the SRAM-free corridor, and the report pins lie east of it next to the report register. The offsets are those of the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -56,27 +56,27 @@ The south-edge pins are placed by flow/pins.tcl on Metal4, evenly spaced between
      - offset from the west edge (um), Metal4
    * - scan_in[0], scan_out[0] to scan_in[7], scan_out[7]
      - 16
-     - to be filled from the placed database
+     - 824.64 to 939.84, scan_in[i] at 824.64 + 15.36 i and scan_out[i] 7.68 east of it
    * - scan_en, scan_mode
      - 2
-     - to be filled from the placed database
+     - 947.52, 955.20
    * - rst_ring_n, ck_ring
      - 2
-     - to be filled from the placed database
+     - 962.88, 970.56
    * - rst_core_n, ck_core
      - 2
-     - to be filled from the placed database
+     - 978.24, 985.92
    * - rpt_valid, rpt_ready
      - 2
-     - to be filled from the placed database
+     - 993.60, 1001.28
    * - rpt_data[0] to rpt_data[63]
      - 64
-     - to be filled from the placed database
+     - 1008.96 to 1492.80, bit i at 1008.96 + 7.68 i
 
 Power
 -----
 
-The macro's supply pins are its vertical TopMetal1 straps for VDD and VSS, 4.0 um wide, with one strap of each net every 75.6 um across the core (flow/pdn.tcl). It has no supply ring and uses no TopMetal2, which belongs to the chip. The chip's horizontal TopMetal2 straps must cross the macro at a pitch of 100 um or less, with vias to every TopMetal1 pin they cross. These crossings are the feed points that the macro's grid was designed and signed off against.
+The macro's supply pins are its vertical TopMetal1 straps for VDD and VSS, 4.0 um wide, with one strap of each net every 75.6 um across the core (flow/pdn.tcl). They run the full height of the die. The first VSS strap is centred 18.4 um from the west edge and the first VDD strap 56.2 um, and the nets alternate every 37.8 um up to the last VDD strap at 1492.6 um, 20 straps of each net in all. The macro has no supply ring and uses no TopMetal2, which belongs to the chip. The chip's horizontal TopMetal2 straps must cross the macro at a pitch of 100 um or less, with vias to every TopMetal1 pin they cross. These crossings are the feed points that the macro's grid was designed and signed off against.
 
 Static IR drop is limited to 3% of the supply on each rail, and the limit is shared between the two levels because their drops add. The macro takes 2% from its feed points to its cells, which is 24 mV at 1.20 V. The chip's grid must hold the feed points within the remaining 1%, or 12 mV, of the supply at its pads.
 

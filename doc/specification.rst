@@ -2,7 +2,7 @@
 Bethel-DOA specification
 =========================
 
-Bethel-DOA is a hard macro in IHP SG13G2 that tracks two directions of arrival for one beam cluster of the terminal's array. It takes the 32-channel element stream on its west edge and repeats it on its east edge two cycles later, so that four identical instances can abut west to east on the chip. Every complete snapshot is buffered, mapped onto eight beams by a complex multiply-accumulate and folded into an 8x8 upper-triangular factor with exponential forgetting, using complex Givens rotations on CORDIC pipelines. Once every 1,024 cycles a fit refreshes a two-column signal subspace from the factor by one orthogonal-iteration step, scores steering vectors from a 128-point angle table around each tracked direction and reports two 16-bit angles on a 64-bit valid/ready output. Configuration and table loads arrive on a byte-wide register ring with its own clock, which passes from instance to instance like the stream. The macro runs at 144 MHz at the slow corner and is built and signed off as one flat level, bethel_doa, of about 31,000 cells and six SRAMs.
+Bethel-DOA is a hard macro in IHP SG13G2 that tracks two directions of arrival for one beam cluster of the terminal's array. It takes the 32-channel element stream on its west edge and repeats it on its east edge two cycles later, so that four identical instances can abut west to east on the chip. Every complete snapshot is buffered, mapped onto eight beams by a complex multiply-accumulate and folded into an 8x8 upper-triangular factor with exponential forgetting, using complex Givens rotations on CORDIC pipelines. Once every 1,024 cycles a fit refreshes a two-column signal subspace from the factor by one orthogonal-iteration step, scores steering vectors from a 128-point angle table around each tracked direction and reports two 16-bit angles on a 64-bit valid/ready output. Configuration and table loads arrive on a byte-wide register ring with its own clock, which passes from instance to instance like the stream. The macro runs at 144 MHz at the slow corner and is built and signed off as one flat level, bethel_doa, of about 71,600 synthesized cells and six SRAMs on a die of 1531.68 x 2298.24 um.
 
 Structure
 =========
@@ -35,7 +35,7 @@ The stream enters the pass-through registers at the west pins and leaves from a 
      - 256x32 beam matrix
    * - QR update
      - bethel_qr_update, bethel_rotator
-     - fold of each beam snapshot on ROTATORS rotator pipelines
+     - fold of each accepted beam snapshot on one rotator pipeline (ROTATORS = 1)
      - 64x64 working factor
    * - fit
      - bethel_fit
@@ -54,7 +54,7 @@ The stream enters the pass-through registers at the west pins and leaves from a 
      - four-phase handshakes for table writes and status counts
      -
 
-Every SRAM is reached through a wrapper (bethel_sram_256x48, bethel_sram_256x32, bethel_sram_64x64 and bethel_sram_256x64) that ties A_DLY to 1 and holds the BIST inputs inactive. Clock gates and synchronizers are likewise reached only through bethel_clock_gate, bethel_sync and bethel_reset_sync. ROTATORS is a parameter of bethel_pkg from 1 to 3 and is set from the first synthesis to the value whose placed cell count comes nearest 31,000.
+Every SRAM is reached through a wrapper (bethel_sram_256x48, bethel_sram_256x32, bethel_sram_64x64 and bethel_sram_256x64) that ties A_DLY to 1 and holds the BIST inputs inactive. Clock gates and synchronizers are likewise reached only through bethel_clock_gate, bethel_sync and bethel_reset_sync. ROTATORS is a parameter of bethel_pkg. The QR update supports 1 to 3, and the macro is built with 1, the value set from the first synthesis as nearest the planned size, since each pipeline adds about 23,000 cells to the synthesized netlist (runs/r01_rotators.rst).
 
 Clocks, resets and modes
 ========================
@@ -126,9 +126,13 @@ Core control counts a 10-bit timer from 0 in the first active cycle, wrapping ev
    * - 896
      - report load, if a fit has finished since the previous load
 
-The beam MAC needs 256 cycles per snapshot and delivers its eight beams 268 cycles after the slot start. Each beam snapshot carries a tag, the period parity and the slot number at the slot start that began it. A fold writes its last entry 352 cycles after its beams arrive. The first band is free for the next fold after 330, 159 or 116 cycles with one, two or three rotator pipelines. With two or three every snapshot is therefore folded. With one, a beam snapshot that arrives while the first band is still busy is discarded, so every second snapshot is folded.
+The beam MAC needs 256 cycles per snapshot and delivers its eight beams 268 cycles after the slot start, with a beam_valid pulse. Each beam snapshot carries a tag, the period parity and the slot number at the slot start that began it. The QR update has one rotator pipeline, so its single band (band 0) covers all eight rows. It holds a fold for 330 cycles after the beam_valid, and the fold writes its last entry 352 cycles after the beam_valid. A beam snapshot that arrives while band 0 still holds a fold is discarded. At one snapshot per slot the next beams arrive 256 cycles after an accepted fold and are discarded, and those after 512 cycles are accepted, so every second snapshot is folded.
 
-The factor is published by tag, not by counting folds. The first fold in a period whose beam snapshot carries slot 1 (or slot 1 or 2 with one pipeline) writes its rows into the published factor as well as the working factor. A slot 1 fold writes from count 568 to 876 and a slot 2 fold from count 824 to count 108 of the next period, inside the window from 512 to 127. The fit always starts at count 128 and reads the factor only in its first 187 cycles, so publication and the fit's reads never overlap, whatever the stream rate. A stream slower than one snapshot per slot only leaves some periods without a publication. The fit then reuses the published factor and sets flags[3] in its report. A snapshot that the beam MAC takes at the start of slot 1 of period n is thus published by count 876 of the same period, read by the fit from count 128 of period n+1 and reported at count 896 of period n+1.
+The factor is published by tag, not by counting folds. The first fold in a period whose beam snapshot carries slot 1 or slot 2 writes its rows into the published factor as well as the working factor. At one snapshot per slot the folded snapshots alternate between slots 0 and 2 or between slots 1 and 3, so one of them carries slot 1 or 2 and every period publishes. A slot 1 fold writes from count 568 to 876 and a slot 2 fold from count 824 to count 108 of the next period, both inside the window from 512 to 127. The fit always starts at count 128 and reads the factor only in its first 187 cycles, so publication and the fit's reads never overlap, whatever the stream rate. A slower stream only leaves some periods without a publication. The fit then reuses the published factor and sets flags[3] in its report.
+
+A snapshot that the beam MAC takes at the start of slot 1 of period n is thus published by count 876 of the same period, read by the fit from count 128 of period n+1 and reported at count 896 of period n+1. One taken at the start of slot 2 is published by count 108 of period n+1 and reported at the same count 896 of period n+1.
+
+The QR update also supports two and three pipelines (ROTATORS = 2 or 3). Band 0 is then free after 159 or 116 cycles, every snapshot is folded and only a slot 1 fold publishes. The fold still ends 352 cycles after its beam_valid.
 
 Formats
 =======
@@ -156,12 +160,12 @@ Formats
    * - angle
      - 16 bits, table index in [15:9] and the fraction of a table step in [8:0]
 
-Under truncating forgetting a positive factor entry stops decaying at 2^k - 1 LSBs. The fold takes the conjugate of each beam sample, with Q negated under symmetric saturation, so that R^H R is the beamspace covariance and not its conjugate. The unit sections below derive the weight of the beam output shift, the scaling of beam samples into the factor and the binary points of the fit.
+Under truncating forgetting a positive factor entry stops decaying at 2^k - 1 LSBs, while a negative one decays to zero. The fit's norm floor is relative to the largest factor entry and not an absolute level, so it cannot tell this residue from a signal. A factor that has decayed to its floor after the signal stops is fitted like any other, and the tracks can wander on it. The fold takes the conjugate of each beam sample, with Q negated under symmetric saturation, so that R^H R is the beamspace covariance and not its conjugate. The unit sections below derive the weight of the beam output shift, the scaling of beam samples into the factor and the binary points of the fit.
 
 Floorplan
 =========
 
-The outline is 2 wide by 3 high, about 1,240 by 1,860 um, as derived under `Sizes and margins`_. Data flows north to south. The SRAMs are placed by flow/macros.tcl, which finds each one by its master and the unit that owns it.
+The die is 1531.68 um wide and 2298.24 um high (3.52 mm2), 2 wide by 3 high, as derived under `Sizes and margins`_. Data flows from the north band south. The SRAMs are placed and fixed by flow/macros.tcl, which finds each one by its master and the unit that owns it. The snapshot buffer and the beam matrix form the north band, and the four 784.48 um wide SRAMs of the QR update and the fit are stacked in a column in the south-west of the core. Everything else is standard cells, placed freely around them.
 
 .. list-table::
    :header-rows: 1
@@ -169,23 +173,67 @@ The outline is 2 wide by 3 high, about 1,240 by 1,860 um, as derived under `Size
 
    * - region
      - contents
-   * - north edge
-     - snapshot buffer in the north-west and beam matrix in the north-east, flush with the north edge, orientation R0, pins facing south
-   * - below them
+   * - north band
+     - snapshot buffer in the north-west and beam matrix in the north-east, flush with the north edge of the core, pins facing south, with 478 um of cells between them
+   * - below the north band
      - stream and ring pins on both edges, the pass-through registers at each edge, the buffer writer and the beam MAC
    * - middle
-     - the rotator pipelines, in the order of their bands
+     - the rotator pipeline and the QR control, across the full width between the west column and the north band
    * - west column, north to south
-     - working factor (MX, pins north, facing the rotators) and published factor (R0, pins south) back to back, the fit channel, angle table B (MX, pins north, facing the fit) and angle table A (R0, pins south) back to back, and a register band of at least 40 um along the south edge for A's pins
-   * - south-east
-     - a straight corridor free of SRAMs from the ck_core pin to the north band, the report register and the south pins
+     - working factor (pins north, facing the rotators) and published factor (pins south) back to back, the fit channel of 151 um, angle table B (pins north, facing the fit channel) and angle table A (pins south) back to back, and a register band of 45 um along the south edge for the pins of table A. The column runs from 89 to 622 um above the south edge.
+   * - south, east of the column
+     - the fit's datapath, the south pins, the ck_core pin at the foot of the corridor and the report register
+
+The table below gives the placement of each SRAM in the placed database, in um from the south-west corner of the die. Orientation R0 puts the pins on the south side and MX on the north side. The two SRAMs of a back-to-back pair are 7.56 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 19 19
+
+   * - SRAM
+     - instance
+     - orient.
+     - x
+     - y
+   * - snapshot buffer
+     - u_buffer.u_sram.u_macro
+     - R0
+     - 20.16 to 616.64
+     - 2175.68 to 2294.46
+   * - beam matrix
+     - u_beam_mac.u_sram.u_macro
+     - R0
+     - 1094.88 to 1511.52
+     - 2175.68 to 2294.46
+   * - working factor
+     - u_qr.u_factor.u_sram.u_macro
+     - MX
+     - 20.16 to 804.64
+     - 557.70 to 622.06
+   * - published factor
+     - u_fit.u_factor_sram.u_macro
+     - R0
+     - 20.16 to 804.64
+     - 485.78 to 550.14
+   * - angle table B
+     - u_fit.u_table_b.u_macro
+     - MX
+     - 20.16 to 804.64
+     - 215.80 to 334.58
+   * - angle table A
+     - u_fit.u_table_a.u_macro
+     - R0
+     - 20.16 to 804.64
+     - 89.46 to 208.24
+
+The ck_core pin lies 985.92 um from the west edge, 181 um east of the west column. The corridor is the strip from this pin north to the north band, and it holds no SRAM. At the band it passes between the snapshot buffer and the beam matrix, 369 um from the one and 109 um from the other.
 
 The floorplan keeps these rules:
 
 * Every SRAM stays at least 20 um inside the west and east edges. The kit's SRAMs have Metal1 and Metal3 shapes up to their own sides, which would otherwise touch those of the neighbouring instance.
 * An SRAM's pin edge always faces a logic channel and never the back of another SRAM, because no signal can cross an SRAM except on Metal5.
 * Every SRAM has a halo of 20 to 40 um, and soft placement blockages keep the placer out of the mouth of each pin edge.
-* The south-east corridor holds no SRAM, so that the ck_core trunk can run straight north.
+* The corridor north of the ck_core pin holds no SRAM within 20 um of the pin's line, so that the ck_core trunk can run straight north.
 * Signals route on Metal2 to Metal5.
 
 flow/check_floorplan.py holds the placed design to these rules, to the utilization and to the pin sides.
@@ -195,17 +243,17 @@ Clocking
 
 ck_core has one level of clock gates. The snapshot buffer, the beam MAC, the beam matrix, the QR control, each rotator pipeline, the fit's datapath and the published factor have their own gates, and each SRAM shares a gate with the registers that capture its read data. Gates are sg13g2_slgcp_1 cells in bethel_clock_gate, with scan_en on the test enable. A gate's enable comes from a register on the ungated clock and includes the active flag, so every gate is closed while the instance is idle. The one exception is a table write, which opens only the gate of the beam matrix or that of the fit's datapath and angle tables. While the instance is active, the rotators and the fit's datapath are clocked only while they hold work, and the published factor stays clocked so that publication writes can arrive at any time. Only the pass-through, the synchronizers, the gate enable registers, core control, the core side of the crossings and the report stay on the ungated clock, about 280 registers, so a disabled instance toggles little beyond them and the ungated trunk. This is how the idle limit of 15% of full-load standard-cell power is met.
 
-The ck_core pin is on the south edge at the foot of the south-east corridor. From there a trunk runs straight north on Metal4 with a non-default rule for width and spacing, since Metal5 carries the horizontal power straps. The tree branches from the trunk to the clock gates and the ungated leaves. Every SRAM clock pin must arrive no later than the registers that capture its read data, because the read path leaves too little margin for a late SRAM clock (see `Sizes and margins`_). ck_ring is not gated and has no insertion limit.
+The ck_core pin is on the south edge at the foot of the corridor. From there a trunk runs straight north, with a repeater every 500 um. Each clock gate is placed at the middle of its registers and is reached from the trunk by a tap buffer and repeaters at most 500 um apart. The ungated registers are grouped by side of the trunk and by 400 um band, and each group has its own tap. The tree builder then builds the trees below the taps and gates from buffers with at most eight sinks each. The trunk and the branches are routed on Metal3 to Metal5 at twice the normal width and spacing, and the tree is built by flow/clock_tree.tcl. Every SRAM clock pin must arrive no later than the registers that capture its read data, because the read path leaves too little margin for a late SRAM clock (see `Sizes and margins`_). ck_ring is not gated and has no insertion limit.
 
 Power grid
 ==========
 
-The grid has Metal1 rails along the standard-cell rows, horizontal Metal5 straps over the SRAMs that cross their Metal4 supply pins, and vertical TopMetal1 straps over the whole core, which are the macro's supply pins. The rails and the Metal5 straps are tied to the TopMetal1 straps by via stacks. There is no ring, and TopMetal2 is left to the chip, whose horizontal straps land on the TopMetal1 pins. The grid is built by flow/pdn.tcl. The static drop inside the macro is held to 2% of the supply, measured from feed points at the crossings of the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch stated in the integration notes. The other 1% of the 3% limit is left for the chip's own grid.
+The macro's supply pins are vertical TopMetal1 straps, 4.0 um wide, with one strap of each net every 75.6 um across the core (20 of VDD and 20 of VSS), running the full height of the die. The standard cells are fed from Metal1 rails along their rows, which are tied to the TopMetal1 straps by via stacks wherever they cross. The SRAMs have their supply pins upright on Metal4. Horizontal Metal5 straps, 1.8 um wide with one strap of each net every 15 um, cross these pins over each SRAM and are tied to the TopMetal1 straps above. The Metal5 straps cover the SRAMs only, because straps across the whole core stop the grid generator (PDN-0179). There is no ring, and TopMetal2 is left to the chip, whose horizontal straps land on the TopMetal1 pins. The grid is built by flow/pdn.tcl. The static drop inside the macro is held to 2% of the supply, measured from feed points at the crossings of the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch stated in the integration notes. The other 1% of the 3% limit is left for the chip's own grid.
 
 Scan
 ====
 
-Scan is full. Every register is on a chain except the first stage of each synchronizer, and no chain mixes clocks, so no lockup latches are needed. There are eight chains. Chains 0 to 6 are clocked by ck_core and hold about 1,000 registers each, and chain 7 is clocked by ck_ring and holds about 300. The longest chain sets the shift time, about 40 us per pattern at 25 MHz. The scan ports are in the RTL. flow/scan_replace.tcl swaps the registers for scan registers after the floorplan, and flow/scan_chains.tcl stitches the chains by placement after global placement.
+Scan is full. Every register is on a chain except the first stage of each synchronizer, and no chain mixes clocks, so no lockup latches are needed. There are eight chains, with 9,573 registers in all. Chains 0 to 6 are clocked by ck_core and hold 1,328 registers each, and chain 7 is clocked by ck_ring and holds 277 (runs/r03_fit_pipelining.rst). The longest chain sets the shift time, 1,328 cycles or 53.1 us per pattern at 25 MHz. The scan ports are in the RTL. flow/scan_replace.tcl swaps the registers for scan registers after the floorplan, and flow/scan_chains.tcl stitches the chains by placement after global placement.
 
 Sizes and margins
 =================
@@ -213,7 +261,7 @@ Sizes and margins
 Outline
 -------
 
-The outline is sized for 54% utilization, counting standard cells and SRAMs over the core. The clock tree, timing repair and hold buffers add 15 to 20% to the synthesized cell area on this kit, so 18% is allowed for them. The core area is therefore the SRAM area plus 1.18 times the synthesized cell area, divided by 0.54. The SRAM areas come from the kit's datasheets, and the cell areas are estimates until the first synthesis.
+The outline is sized for 54% utilization, counting standard cells and SRAMs over the core. The clock tree, timing repair and hold buffers add 15 to 20% to the synthesized cell area on this kit, so 18% is allowed for them. The core area is therefore the SRAM area plus 1.18 times the synthesized cell area, divided by 0.54. flow/floorplan.tcl evaluates the formula on the netlist after the synthesis buffers are removed. It counts every flop at the area of the scan flop that replaces it after the floorplan, and it counts the tie cells. Every flop of the kit has a reset pin, so each of the 8,749 flops without a reset needs a tie cell on it, and most of the other ties hold the SRAMs' A_DLY and BIST inputs. The SRAM areas come from the kit's datasheets and the cell areas from the netlist of the RTL freeze, which has 71,620 logic cells, 9,582 of them flops and 7 of them clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +285,28 @@ The outline is sized for 54% utilization, counting standard cells and SRAMs over
    * - SRAMs
      -
      - 407,678
-   * - about 7,000 scan registers at 63.5 um2 (estimate)
+   * - 9,582 flops at the area of their scan flops
      -
-     - 444,500
-   * - about 24,000 other cells at 11 um2 (estimate)
+     - 608,495
+   * - other logic cells and the 7 clock gates
      -
-     - 264,000
+     - 569,898
+   * - 9,773 tie cells
+     -
+     - 70,929
+   * - synthesized cells
+     -
+     - 1,249,321
    * - clock tree, repair and hold buffers, 18% of the cell area
      -
-     - 127,530
+     - 224,878
    * - total
      -
-     - 1,243,708
+     - 1,881,877
 
-The core is then 1,243,708 / 0.54 = 2.30 mm2, which at 2 wide by 3 high gives about 1,240 by 1,860 um. The widest SRAM, at 784.48 um, leaves 455 um beside it for the rotators and the corridor. The figure is recomputed from the first synthesis and a trial run through the clock tree, and frozen with the RTL.
+The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide by 3 high, in whole rows and sites, it is 1522.08 x 2290.68 um (3,486,598 um2). Margins of 4.8 um on the west and east and 3.78 um on the south and north give a die 1531.68 um wide and 2298.24 um high, with an area of 3,520,168 um2. The outline is frozen at this size in flow/floorplan.tcl. The west column, 784.48 um wide, leaves 727 um beside it for the logic and the corridor. The estimate made before synthesis, about 1,240 by 1,860 um for about 31,000 cells, is superseded by these figures.
+
+The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
 Port budgets
 ------------
@@ -267,7 +323,7 @@ At the slow corner the kit's SRAMs need 5.1 to 5.4 ns from clock to read data, d
 Clock insertion
 ---------------
 
-Insertion delay on ck_core is limited to 2.7 ns and skew to 0.6 ns. The trunk runs about 1.7 mm from the south pin to the north band, the die's height less the north SRAMs. The budget below divides the insertion delay between the trunk, the single level of gates and the branches. The figures are allocations, to be replaced by the measurements of the first clock tree.
+Insertion delay on ck_core is limited to 2.7 ns and skew to 0.6 ns. The budget below divides the insertion delay between the trunk, the single level of gates and the branches. It was set for a trunk of about 1.7 mm, the height of the estimated die less the north SRAMs. In the frozen outline the trunk can run up to 2.2 mm from the south pin to the north band, and at the same delay per length it takes about 1.3 ns, which uses up the reserve. The figures are allocations, to be replaced by the measurements of the first clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +342,7 @@ Insertion delay on ck_core is limited to 2.7 ns and skew to 0.6 ns. The trunk ru
    * - insertion limit
      - 2.7
 
-A trunk forced round the SRAMs would run about 2.6 mm, and a chain estimated from the kit's tables then reaches 2.61 ns of the 2.7 ns, which is why the corridor stays free of SRAMs. The skew limit of 0.6 ns applies to every leaf, gated or not. flow/checks/clock_tree.py measures insertion delay and skew at every corner after the clock tree.
+In the estimated die a trunk forced round the SRAMs would have run about 2.6 mm, and a chain estimated from the kit's tables then reached 2.61 ns of the 2.7 ns, which is why the corridor is kept free of SRAMs. The skew limit of 0.6 ns applies to every leaf, gated or not. flow/checks/clock_tree.py measures insertion delay and skew at every corner after the clock tree.
 
 Units
 =====
