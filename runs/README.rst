@@ -25,7 +25,7 @@ Every run that reached a stage or decided something is listed here, newest last.
      - -
      - -
      - 100,255
-     - 1,8e6 (with buffers)
+     - 1.8e6 (with buffers)
    * - r02 first placement, ROTATORS 1
      - df5cd64 to 6cd2300
      - placement

@@ -25,6 +25,6 @@ With the fit's fanout cuts and prefix adders and a timing repair step after deta
      - 49.7%
      - 49.7%
 
-The synthesized netlist has 150,097 cells, 78,471 of them buffers that are removed at the floorplan, which leaves 71,620 logic cells with 9,582 flops and 7 clock gates. The floorplan also adds one tie cell for every flop without a reset (9,773), since every IHP flop has a reset pin. The scan chains are 7 of 1,328 flops on ck_core and one of 277 on ck_ring, and the floorplan check passes on the placed database.
+The synthesized netlist has 150,097 cells, 78,471 of them buffers that are removed at the floorplan, which leaves 71,620 logic cells with 9,582 flops and 7 clock gates. The floorplan also adds 9,773 tie cells: 8,749 on the reset pins of flops without a reset, since every IHP flop has a reset pin, 992 on the SRAMs' A_DLY and BIST pins and 4 on flop data inputs. The scan chains are 7 of 1,328 flops on ck_core and one of 277 on ck_ring, and the floorplan check passes on the placed database.
 
 The fit's own placement in isolation still missed by 0.89 ns after repair (the reciprocal square root's remainder loop), so its margin in the full placement rests on where the placer puts it. Open after this run: the Metal5 straps cover only the SRAMs, since straps across the whole core stopped the grid generator (PDN-0179), and the static drop has not been analysed.
