@@ -2,13 +2,14 @@ proc um {value} { return [ord::microns_to_dbu $value] }
 proc microns {value} { return [ord::dbu_to_microns $value] }
 
 # clock buffers
-# made in the database, so that their names are exactly the ones given here
+# made in the database, so that their names are exactly the ones given here; the output net takes
+# a suffix, since a net named like an instance makes SPEF nodes read as that instance's pins
 proc clock_buffer {name net loads x y {cell sg13g2_buf_16}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [um [expr {round($x / 0.48) * 0.48}]] [um [expr {floor($y / 3.78) * 3.78 + 3.78}]]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
