@@ -46,5 +46,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - -
      - 91,813
      - 1,249,321 (synthesized, scan and ties counted)
+   * - r04 clock tree, route, GDS
+     - 8b5de52
+     - routed, extracted, GDS, views
+     - -2.744
+     - -44.3
+     - -0.481
+     - 0
+     - 0 (router), 159 antenna nets
+     - 94,151
+     - 1,435,212
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst.
