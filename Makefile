@@ -46,6 +46,7 @@ early: $(FLOW_OUT)/placed.odb
 # the test command of the README: what CI runs on every landing
 test: unit signoff-function place early check-floorplan
 
-# full sign-off from a clean checkout
-signoff: $(FLOW_OUT)/final.gds
+# full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
+signoff: $(FLOW_OUT)/final.gds views
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks

@@ -5,12 +5,12 @@ CHECKS_PYTHON ?= python3
 
 # inputs, by stage of the flow
 CHECK_ODB ?= $(FLOW_OUT)/final.odb
-CHECK_SPEF ?= $(wildcard $(FLOW_OUT)/final.spef)
+CHECK_SPEF ?= $(foreach corner,slow typical fast,$(corner)=$(FLOW_OUT)/views/bethel_doa_$(corner).spef)
 CHECK_NETLIST ?= $(CHECK_ODB)
 CHECK_CHAINS ?= $(FLOW_OUT)/chains.txt
-CHECK_LEF ?= $(FLOW_OUT)/bethel_doa.lef
+CHECK_LEF ?= $(FLOW_OUT)/views/bethel_doa.lef
 CHECK_GDS ?= $(FLOW_OUT)/final.gds
-CHECK_MODELS ?= slow=$(FLOW_OUT)/bethel_doa_slow.lib typical=$(FLOW_OUT)/bethel_doa_typ.lib fast=$(FLOW_OUT)/bethel_doa_fast.lib
+CHECK_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(FLOW_OUT)/views/bethel_doa_$(corner).lib)
 CHECK_SPEF_ARGS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
 .PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
