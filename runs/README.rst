@@ -56,5 +56,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 159 antenna nets
      - 94,151
      - 1,435,212
+   * - r05 first sign-off pass on r04
+     - 8b5de52
+     - sign-off by groups
+     - -3.603
+     - -214.3
+     - -0.456
+     - 0
+     - 0 (router), 159 antenna nets
+     - 94,151
+     - 1,435,212
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst.
