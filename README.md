@@ -21,7 +21,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | outline and utilization | 2 wide by 3 high, 54% | 1531.68 x 2298.24 um (0.6665), 52.86% | flow/checks/utilization.py on r04 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | router clean, 0 violations; grid check passes | r04, sign-off routing and grid |
 | static IR drop | <= 3% per rail, 2% in the macro | 0.11% (1.3 mV) from TopMetal2 crossings every 100 um | sign-off ir on r04 |
-| idle standard-cell power | <= 15% of full load | see signoff/pending | flow/checks/idle_power.py on r04 |
+| idle standard-cell power | <= 15% of full load | 6.74% (7.67 of 113.78 mW, typical) | flow/checks/idle_power.py on r04 |
 | Liberty models against flat timing | within 50 ps on every port path | 253.5 ps at slow, 145.9 typical, 83.0 fast | flow/checks/model_vs_flat.py on r04 |
 | west and east pins | identical offsets and layers | 107 pairs, 0 mismatches | flow/checks/abutment.py on r04 |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,328 and 277 flops, each shifts through | flow/checks/scan_shift.py on r04 |
@@ -35,7 +35,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | logic | size, structure, equiv, crossings | rtl |
 | timing | corners, parasitics, sdc, constrained, exceptions | slack, clocks, electrical |
 | layout | placement, grid, routing (0 router violations), macros, power (121.1 mW on the workload), ir | antenna |
-| decks | | drc and lvs, see signoff/pending |
+| decks | lvs (13 of 13; the kit's SRAMs as black boxes) | drc, see signoff/pending |
 | project | goals | record |
 
 Each failing item stands in signoff/pending with its figure. The next work is the ECO stage (flow/eco.tcl) on the routed database, then a floorplan region that keeps the snapshot buffer's registers near its SRAM and the published factor's read registers at its pins.
