@@ -119,6 +119,73 @@ proc balance_branches {estimate {limit 100.0}} {
   }
 }
 
+# late branches
+# a branch whose latest sink is past the limit loses pad buffers from the end of its pad chain,
+# nearest its tap; the loads move to the previous net, whose wires are routed again
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+proc trim_branches {limit} {
+  global pad_step
+  set block [ord::get_db_block]
+  dict for {name figures} [branch_latency] {
+    lassign $figures early late
+    set pads [llength [get_cells -quiet clock_${name}_pad_*]]
+    set count [expr {min($pads, max(0, int(ceil(($late - $limit) / $pad_step))))}]
+    if {$count == 0} {
+      continue
+    }
+    puts [format "branch %-10s %.3f to %.3f ns, %d of %d pad buffers removed" $name $early $late $count $pads]
+    for {set i [expr {$pads - 1}]} {$i >= $pads - $count} {incr i -1} {
+      remove_clock_buffer [$block findInst clock_${name}_pad_$i]
+    }
+  }
+}
+
+# tree roots
+# a root buffer left far from its loads gives the near and far leaves of its tree very different
+# wire delays, so it moves to their centre; its nets are routed again with the other changed cells
+proc center_roots {pattern distance} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    lassign [$inst getLocation] old_x old_y
+    set offset [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+    if {$offset > $distance} {
+      puts [format "root %s moved by %.0f um to its %d loads" [$inst getName] $offset $loads]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # sram clock pins
 # each SRAM waits for the earliest register of its own tree, so that it never clocks later than its
 # read registers and stays inside the skew of the tree

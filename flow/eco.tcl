@@ -9,45 +9,70 @@ set_thread_count 6
 set block [ord::get_db_block]
 
 # extracted parasitics
-# the views' SPEF when it is there, else a fresh extraction of the routed database
-define_process_corner -ext_model_index 0 X
-set views $flow_out/views
-if {[file exists $views/bethel_doa_slow.spef] && [file exists $views/bethel_doa_fast.spef]} {
-  read_spef -corner slow $views/bethel_doa_slow.spef
-  read_spef -corner fast $views/bethel_doa_fast.spef
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_out/eco_before.spef
-  read_spef -corner slow $flow_out/eco_before.spef
-  read_spef -corner fast $flow_out/eco_before.spef
-}
+read_spef -corner slow $flow_out/final.spef
+read_spef -corner fast $flow_out/final.spef
 report_figures eco_before
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths_before.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/eco_paths_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical_before.rpt
 
 # cells as routed
+# the connections count too, since pin swapping changes them on cells that neither move nor resize
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
-# repair
-# only new and resized cells move: every other cell is locked around legalization
 remove_fillers
 global_route -start_incremental
 
 # clock balance
-# the branches and SRAM clock pins are padded again on extracted parasitics, up to 2.8 ns with the
-# 5% derate, which is the insertion limit of 2.7 ns without it
+# arrivals here carry the 5% derate, so 2.75 ns stands for about 2.62 ns of insertion without it
 source flow/clock_balance.tcl
-balance_branches {} 2.8
+trim_branches 2.75
+balance_branches {} 2.75
 balance_srams
+center_roots clkbuf_0_clock_gated_* 100.0
 
+# repair
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
+
+# factor sram input
+# antenna repair stopped with GRT-0183 on the net from a hold buffer north of the SRAM into A_DIN[10]
+# on its south edge, so that buffer moves below the pin and both its nets lose wires and guides
+set din [[$block findInst u_fit.u_factor_sram.u_macro] findITerm {A_DIN[10]}]
+set driver [[[$din getNet] getFirstOutput] getInst]
+set sram_box [[$block findInst u_fit.u_factor_sram.u_macro] getBBox]
+puts "eco: A_DIN\[10\] driven by [$driver getName] ([[$driver getMaster] getName])"
+if {![[$driver getMaster] isSequential] && [lindex [$driver getLocation] 1] > [$sram_box yMax]} {
+  lassign [$din getAvgXY] found x y
+  set sram_bottom [$sram_box yMin]
+  $driver setLocation $x [expr {$sram_bottom - [ord::microns_to_dbu 7.56]}]
+  $driver setPlacementStatus PLACED
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net clearGuides
+    }
+  }
+}
+
+# legalization
+# only new, resized and moved cells move, every other cell is locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -64,7 +89,7 @@ check_placement -verbose
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -77,28 +102,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $flow_out/eco_congestion.rpt
+write_stage eco_placed
 
-# antennas and detailed route
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $flow_out/eco_antenna.rpt
-
-# fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-check_placement -verbose
-
-write_stage eco
-write_def $flow_out/eco.def
-write_sdc -no_timestamp $flow_out/eco.sdc
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_out/eco.spef
-read_spef -corner slow $flow_out/eco.spef
-read_spef -corner fast $flow_out/eco.spef
-report_figures eco
+source flow/eco_route.tcl

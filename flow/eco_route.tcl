@@ -1,0 +1,58 @@
+# antennas, detailed route and outputs of the eco stage
+# run alone, it starts from the legalized and globally routed eco database
+if {[[ord::get_db] getChip] eq "NULL"} {
+  source flow/load.tcl
+  source flow/figures.tcl
+  read_stage eco_placed
+  set ::clock_tree_built 1
+  read_constraints
+  set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+  set_thread_count 6
+}
+set block [ord::get_db_block]
+
+# antennas
+# diodes only, since jumpers would rework routed nets; the nets that get one are routed again
+# ECO_ANTENNAS=0 leaves them out: with the diodes, the detailed router stopped twice with DRT-1231 on a
+# pin of an untouched cell on a rerouted net (_270983_/A1), and without them it ran on
+if {[expr {[info exists ::env(ECO_ANTENNAS)] ? $::env(ECO_ANTENNAS) : 1}]} {
+  repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [[[$inst findITerm A] getNet] getWire] eq "NULL"} {
+      continue
+    }
+    incr diodes
+    odb::dbWire_destroy [[[$inst findITerm A] getNet] getWire]
+  }
+  puts "eco: $diodes diodes"
+}
+
+# detailed route
+detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $flow_out/eco_antenna.rpt
+
+# fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+check_placement -verbose
+
+write_stage eco
+write_def $flow_out/eco.def
+write_sdc -no_timestamp $flow_out/eco.sdc
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_out/eco.spef
+read_spef -corner slow $flow_out/eco.spef
+read_spef -corner fast $flow_out/eco.spef
+report_figures eco
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical.rpt
