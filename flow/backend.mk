@@ -24,7 +24,7 @@ $(BACKEND_OUT)/views/bethel_doa_%.lib: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/v
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
 	  -threads $(BACKEND_THREADS) -log $(BACKEND_OUT)/views_$*.log flow/views.tcl
 
-$(BACKEND_OUT)/eco.odb: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/clock_balance.tcl
+$(BACKEND_OUT)/eco.odb: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/eco_route.tcl $(BACKEND_TCL)/clock_balance.tcl
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/eco.log flow/eco.tcl
 
 .PHONY: cts route final views eco
