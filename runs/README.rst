@@ -66,5 +66,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 159 antenna nets
      - 94,151
      - 1,435,212
+   * - r06 ECO round 1 (before its detailed route)
+     - 8b5de52
+     - repaired, globally routed
+     - -0.269 (old parasitics)
+     - -0.70
+     - +0.006
+     - 0
+     - -
+     - 94,206
+     - 1,436,203
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst.
