@@ -175,3 +175,7 @@ The following were found while the design was built and tested. They are not fix
      - The Metal5 straps cover only the SRAMs. Straps across the whole core stopped the grid generator (PDN-0179), so standard cells are fed from Metal1 rails through via stacks to the TopMetal1 pins.
      - Static drop, which sign-off measures.
      - sign-off ir
+   * - W7
+     - Seven mutants survive that no test can catch: the working factor's tag_entry without reset (only read while its valid bit is 0), the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, and two publication-guard registers that matter only with two or three rotator pipelines.
+     - None in function. The sign-off command cannot prove them equivalent, so they count as survivors (mutants 28 of 30 and 15 of 20).
+     - sign-off mutants
