@@ -21,6 +21,9 @@ The sign-off command ran on the routed database and GDS of r04, as separate grou
    * - layout
      - placement, grid, routing, macros, power, ir
      - antenna
+   * - decks
+     - drc, lvs
+     -
    * - project
      - goals
      - record
@@ -43,4 +46,4 @@ Figures that pass: static drop 0.109% (1.3 mV) with feed points every 100 um on 
 
 The rtl comparison lists 3,929 registers whose next state differs from the RTL as the check reads it. The final netlist is proved equal to the synthesized one (equiv), and every bench run passes on both netlists from random starts (gatesim), so the difference lies between the RTL as read by the check and the synthesized netlist. Its cause was not found in this session.
 
-lvs passed (13 of 13 items, 53 minutes), with the kit's SRAMs as black boxes. The project's own idle-power check gave 6.74% of full load (7.67 against 113.78 mW of standard-cell power at typical). Not run: drc had not finished when this record was written (see signoff/pending), and the assembled array's DRC and LVS were not run.
+lvs passed (13 of 13 items, 53 minutes), with the kit's SRAMs as black boxes. The project's own idle-power check gave 6.74% of full load (7.67 against 113.78 mW of standard-cell power at typical). drc passed with the kit's main and extra rules (3 of 3 items, 106 minutes on the 3.52 mm2 die). Not run: the assembled array's DRC and LVS.

@@ -35,7 +35,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | logic | size, structure, equiv, crossings | rtl |
 | timing | corners, parasitics, sdc, constrained, exceptions | slack, clocks, electrical |
 | layout | placement, grid, routing (0 router violations), macros, power (121.1 mW on the workload), ir | antenna |
-| decks | lvs (13 of 13; the kit's SRAMs as black boxes) | drc, see signoff/pending |
+| decks | drc (the kit's main and extra rules, 106 minutes), lvs (13 of 13; the kit's SRAMs as black boxes) | |
 | project | goals | record |
 
 Each failing item stands in signoff/pending with its figure. The next work is the ECO stage (flow/eco.tcl) on the routed database, then a floorplan region that keeps the snapshot buffer's registers near its SRAM and the published factor's read registers at its pins.
