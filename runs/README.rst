@@ -66,14 +66,14 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 159 antenna nets
      - 94,151
      - 1,435,212
-   * - r06 ECO round 1 (before its detailed route)
+   * - r06 ECO round 1, routed (not adopted: three clock nets without parasitics)
      - 8b5de52
-     - repaired, globally routed
-     - -0.269 (old parasitics)
-     - -0.70
-     - +0.006
+     - ECO, routed, extracted
+     - -0.716
+     - -22.5
+     - -0.241
      - 0
-     - -
+     - 0 (router), 167 antenna nets
      - 94,206
      - 1,436,203
 
