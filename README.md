@@ -38,7 +38,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | decks | drc (the kit's main and extra rules, 106 minutes), lvs (13 of 13; the kit's SRAMs as black boxes) | |
 | project | goals | record |
 
-Each failing item stands in signoff/pending with its figure. The next work is the ECO stage (flow/eco.tcl) on the routed database, then a floorplan region that keeps the snapshot buffer's registers near its SRAM and the published factor's read registers at its pins.
+Each failing item stands in signoff/pending with its figure. A first ECO round on r04 (runs/r06_eco_round1.rst) brought setup to -0.716 ns, hold to -0.241 ns and the ck_core insertion to 2.627 ns at slow (skew 0.851 ns), but left three clock nets without parasitics, which points at opens, so it was not adopted and r04 remains the routed database of record. The next work is a second ECO round that reroutes those nets, then a floorplan region that keeps the published factor's read registers at its pins and the snapshot buffer's registers near its SRAM.
 
 ## Closed and open
 
