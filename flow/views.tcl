@@ -25,29 +25,34 @@ read_db $flow_out/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/bethel_doa_$corner.spef
-read_spef $views/bethel_doa_$corner.spef
 
 # constraints
-# the model takes no driver on the clock ports and no derates, since the chip's own
-# clock tree and derates are applied where the model is used
-set clock_ports {ck_core ck_ring}
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  global clock_ports
-  set ports [lindex $args end]
-  set data_ports {}
-  foreach port $ports {
-    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
-      lappend data_ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
-}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# derates are applied again where the model is used
 unset_timing_derate
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+
+# port drivers and loads
+# the model takes neither the drivers' delays nor the output loads, because both are applied again
+# where the model is placed, but keeps each driver's slew, which sets the delay of the first cell
+set_load 0 [all_outputs]
+# a load set after the parasitics is timed wrongly, so they are read last
+read_spef $views/bethel_doa_$corner.spef
+set input_slews {}
+foreach port [all_inputs] {
+  foreach min_max {min max} {
+    foreach edge {rise fall} {
+      lappend input_slews $port $min_max $edge [get_property $port slew_${min_max}_$edge]
+    }
+  }
+}
+# opensta has no unset_driving_cell, and a driver without a cell falls back to set_input_transition
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+}
+foreach {port min_max edge slew} $input_slews {
+  set_input_transition -$min_max -$edge $slew $port
+}
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
