@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks/checks.mk
 
-.PHONY: all test unit cases lint bench-local signoff-function early signoff clean-signoff
+.PHONY: all test unit cases lint bench-local signoff-function early signoff record
 
 all: test
 
@@ -47,6 +47,12 @@ early: $(FLOW_OUT)/placed.odb
 test: unit signoff-function place early check-floorplan
 
 # full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
+# the checks run even when the command fails, and the target then fails with it
+SIGNOFF_JOBS ?= 12
 signoff: $(FLOW_OUT)/final.gds views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) -k checks || status=1; exit $$status
+
+# the same, writing the run's figures to runs/signoff.csv
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record

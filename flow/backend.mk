@@ -1,35 +1,42 @@
 BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_OUT ?= build/bethel_doa
 BACKEND_OUT = $(abspath $(FLOW_OUT))
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 8
 BACKEND_RUN = cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS)
 BACKEND_TCL = $(BACKEND_ROOT)/flow
 
 # clock tree and repair
-$(BACKEND_OUT)/cts.odb: $(BACKEND_OUT)/placed.odb $(BACKEND_TCL)/cts.tcl $(BACKEND_TCL)/clock_tree.tcl \
-  $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl
+$(STAMPS)/cts.md5: $(BACKEND_OUT)/placed.odb $(BACKEND_TCL)/cts.tcl $(BACKEND_TCL)/clock_tree.tcl \
+  $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl $(BACKEND_TCL)/load.tcl $(FLOW_SDC)
+$(BACKEND_OUT)/cts.odb: $(STAMPS)/cts.md5
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/cts.log flow/cts.tcl
 
 # global route, detailed route and fill
-$(BACKEND_OUT)/final.odb: $(BACKEND_OUT)/cts.odb $(BACKEND_TCL)/route.tcl $(BACKEND_TCL)/figures.tcl
+$(STAMPS)/route.md5: $(BACKEND_OUT)/cts.odb $(BACKEND_TCL)/route.tcl $(BACKEND_TCL)/figures.tcl $(BACKEND_TCL)/load.tcl $(FLOW_SDC)
+$(BACKEND_OUT)/route.odb: $(STAMPS)/route.md5
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/route.log flow/route.tcl
 
+# repair on extracted parasitics, routed again: the database of record
+$(STAMPS)/final.md5: $(BACKEND_OUT)/route.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/eco_route.tcl \
+  $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl $(BACKEND_TCL)/load.tcl $(FLOW_SDC)
+$(BACKEND_OUT)/final.odb: $(STAMPS)/final.md5
+	$(BACKEND_RUN) -log $(BACKEND_OUT)/eco.log flow/eco.tcl
+
 # layout with the cells' and SRAMs' own GDS
-$(BACKEND_OUT)/final.gds: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/stream.py
+$(STAMPS)/gds.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/stream.py
+$(BACKEND_OUT)/final.gds: $(STAMPS)/gds.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) klayout -zz -r flow/stream.py > $(BACKEND_OUT)/stream.log 2>&1
 
 # views, one session a corner
 VIEW_CORNERS = slow typical fast
-$(BACKEND_OUT)/views/bethel_doa_%.lib: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl
+$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(FLOW_SDC)
+$(BACKEND_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
 	  -threads $(BACKEND_THREADS) -log $(BACKEND_OUT)/views_$*.log flow/views.tcl
 
-$(BACKEND_OUT)/eco.odb: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/eco_route.tcl $(BACKEND_TCL)/clock_balance.tcl
-	$(BACKEND_RUN) -log $(BACKEND_OUT)/eco.log flow/eco.tcl
-
-.PHONY: cts route final views eco
+.PHONY: cts route eco final views
 cts: $(BACKEND_OUT)/cts.odb
-route: $(BACKEND_OUT)/final.odb
+route: $(BACKEND_OUT)/route.odb
+eco: $(BACKEND_OUT)/final.odb
 final: $(BACKEND_OUT)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib)
-eco: $(BACKEND_OUT)/eco.odb

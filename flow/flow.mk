@@ -4,12 +4,24 @@ FLOW_THREADS ?= 8
 ORFS_WORK = $(FLOW_OUT)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/bethel_doa/base
 
+# content stamps
+# a stage runs again when the content of its inputs changes, not their dates: each stage depends on a
+# stamp of its inputs' checksums, which is rewritten only when one of them differs
+STAMPS = $(abspath $(FLOW_OUT))/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis through the stock flow
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BETHEL_ROOT)/flow/config.mk \
   BETHEL_ROOT=$(BETHEL_ROOT) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
 
 SYNTH_SOURCES = $(wildcard $(BETHEL_ROOT)/rtl/*.sv) $(BETHEL_ROOT)/flow/config.mk
-$(FLOW_OUT)/synth.v: $(SYNTH_SOURCES)
+$(STAMPS)/synth.md5: $(SYNTH_SOURCES)
+$(FLOW_OUT)/synth.v: $(STAMPS)/synth.md5
 	mkdir -p $(FLOW_OUT)
 	rm -f $(ORFS_RESULTS)/1_2_yosys.v
 	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v
@@ -19,24 +31,31 @@ $(FLOW_OUT)/synth.v: $(SYNTH_SOURCES)
 # floorplan to placement on the project's own scripts
 OPENROAD_RUN = cd $(BETHEL_ROOT) && FLOW_OUT=$(FLOW_OUT) openroad -exit -no_splash -threads $(FLOW_THREADS)
 FLOW_TCL = $(BETHEL_ROOT)/flow
+FLOW_SDC = $(BETHEL_ROOT)/constraints/func.sdc $(BETHEL_ROOT)/constraints/bethel_doa.sdc
 
-$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_TCL)/floorplan.tcl $(FLOW_TCL)/load.tcl
+$(STAMPS)/floorplan.md5: $(FLOW_OUT)/synth.v $(FLOW_TCL)/floorplan.tcl $(FLOW_TCL)/load.tcl
+$(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_OUT)/macros.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_TCL)/macros.tcl
+$(STAMPS)/macros.md5: $(FLOW_OUT)/floorplan.odb $(FLOW_TCL)/macros.tcl
+$(FLOW_OUT)/macros.odb: $(STAMPS)/macros.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/macros.log flow/macros.tcl
 
-$(FLOW_OUT)/pins.odb: $(FLOW_OUT)/macros.odb $(FLOW_TCL)/pins.tcl
+$(STAMPS)/pins.md5: $(FLOW_OUT)/macros.odb $(FLOW_TCL)/pins.tcl
+$(FLOW_OUT)/pins.odb: $(STAMPS)/pins.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/pins.log flow/pins.tcl
 
-$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/pins.odb $(FLOW_TCL)/scan_replace.tcl
+$(STAMPS)/scan.md5: $(FLOW_OUT)/pins.odb $(FLOW_TCL)/scan_replace.tcl
+$(FLOW_OUT)/scan.odb: $(STAMPS)/scan.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/scan.log flow/scan_replace.tcl
 
-$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/scan.odb $(FLOW_TCL)/pdn.tcl
+$(STAMPS)/pdn.md5: $(FLOW_OUT)/scan.odb $(FLOW_TCL)/pdn.tcl
+$(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/pdn.log flow/pdn.tcl
 
 # global placement, scan chains and detailed placement in one session, saving global.odb and chains.odb on the way
-$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl
+$(STAMPS)/placed.md5: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl $(FLOW_TCL)/load.tcl $(FLOW_SDC)
+$(FLOW_OUT)/placed.odb: $(STAMPS)/placed.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/place.log flow/place.tcl
 
 $(FLOW_OUT)/placed_timing.rpt: $(FLOW_OUT)/placed.odb $(FLOW_TCL)/report_timing.tcl
