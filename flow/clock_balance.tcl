@@ -221,3 +221,77 @@ proc balance_srams {} {
     }
   }
 }
+
+# leaf padding
+# branch padding leaves the spread inside a large gated tree, where a far cluster can arrive 0.8 ns
+# after the near ones; each early leaf buffer gets pad buffers ahead of it, up to the latest leaf
+proc leaf_arrivals {} {
+  set arrivals [sink_arrivals]
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    # a routed trunk net is never rerouted, since the incremental router left such nets open
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    # a buffer that also drives buffers is no leaf, since its padding would add to theirs
+    set late {}
+    set inner 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend late [dict get $arrivals $iterm]
+      }
+    }
+    if {!$inner && [llength $late] > 0} {
+      dict set leaves $inst [tcl::mathfunc::max {*}$late]
+    }
+  }
+  return $leaves
+}
+
+proc balance_leaves {estimate limit} {
+  global pad_step
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set leaves [leaf_arrivals]
+    set latest 0.0
+    dict for {inst late} $leaves {
+      set latest [expr {max($latest, $late)}]
+    }
+    set target [expr {min($latest, $limit)}]
+    set padded 0
+    dict for {inst late} $leaves {
+      set count [expr {max(0, int(floor(($target - $late) / $pad_step)))}]
+      if {$round > 0} {
+        set count [expr {min($count, 1)}]
+      }
+      lassign [$inst getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set input [$inst findITerm A]
+        clock_buffer clock_leaf_pad_[incr ::leaf_pads] [$input getNet] [list $input] [microns $x] [microns $y] sg13g2_buf_2
+        incr padded
+      }
+    }
+    puts [format "leaf padding round %d: %d leaves up to %.3f ns, target %.3f ns, %d pad buffers" \
+      $round [dict size $leaves] $latest $target $padded]
+    incr added $padded
+    if {$padded == 0} {
+      break
+    }
+    {*}$estimate
+  }
+  return $added
+}
+set ::leaf_pads [llength [get_cells -quiet clock_leaf_pad_*]]

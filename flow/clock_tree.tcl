@@ -172,6 +172,7 @@ foreach driver $gate_drivers {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-balance_branches {estimate_parasitics -placement}
+balance_branches {estimate_parasitics -placement} 2.75
+balance_leaves {estimate_parasitics -placement} 2.75
 balance_srams
 estimate_parasitics -placement
