@@ -1,16 +1,15 @@
 source flow/load.tcl
 source flow/figures.tcl
-read_stage final
+read_stage route
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_thread_count 6
 set block [ord::get_db_block]
 
 # extracted parasitics
-read_spef -corner slow $flow_out/final.spef
-read_spef -corner fast $flow_out/final.spef
+read_spef -corner slow $flow_out/route.spef
+read_spef -corner fast $flow_out/route.spef
 report_figures eco_before
 report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths_before.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/eco_paths_before.rpt
@@ -35,12 +34,11 @@ remove_fillers
 global_route -start_incremental
 
 # clock balance
-# arrivals here carry the 5% derate, so 2.75 ns stands for about 2.62 ns of insertion without it
+# early leaves get pad buffers on their own input nets; nets with the trunk rule stay as routed, since
+# the incremental router left three of them open in an earlier round
 source flow/clock_balance.tcl
-trim_branches 2.75
-balance_branches {} 2.75
+balance_leaves {} 2.75
 balance_srams
-center_roots clkbuf_0_clock_gated_* 100.0
 
 # repair
 repair_design

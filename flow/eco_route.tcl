@@ -7,7 +7,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   set ::clock_tree_built 1
   read_constraints
   set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-  set_thread_count 6
+
 }
 set block [ord::get_db_block]
 
@@ -31,6 +31,10 @@ if {[expr {[info exists ::env(ECO_ANTENNAS)] ? $::env(ECO_ANTENNAS) : 1}]} {
 # detailed route
 detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $flow_out/eco_antenna.rpt
+if {[report_unrouted] > 0} {
+  write_stage eco_open
+  error "open nets after the eco route"
+}
 
 # fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -42,17 +46,17 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement -verbose
 
-write_stage eco
-write_def $flow_out/eco.def
-write_sdc -no_timestamp $flow_out/eco.sdc
+write_stage final
+write_def $flow_out/final.def
+write_sdc -no_timestamp $flow_out/final.sdc
 
 # extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_out/eco.spef
-read_spef -corner slow $flow_out/eco.spef
-read_spef -corner fast $flow_out/eco.spef
-report_figures eco
+write_spef $flow_out/final.spef
+read_spef -corner slow $flow_out/final.spef
+read_spef -corner fast $flow_out/final.spef
+report_figures final
 report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical.rpt

@@ -21,3 +21,20 @@ proc report_figures {stage} {
   puts $file $line
   close $file
 }
+
+# opens
+# a net with two or more pins and no wire after detailed routing is an open, which the router does
+# not report; the stage fails on it after the database is written
+proc report_unrouted {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  puts "unrouted nets: [llength $open] [lrange $open 0 9]"
+  return [llength $open]
+}

@@ -3,7 +3,6 @@ source flow/figures.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
-set_thread_count 6
 
 # layers
 # signals stay on Metal2 to Metal5, since TopMetal1 carries the supply pins, and clocks keep off
@@ -24,11 +23,13 @@ write_stage groute
 estimate_parasitics -global_routing
 report_figures groute
 
-# electrical repair with global-route parasitics
-# setup and hold wait for the extracted parasitics of the eco stage, since timing repair on
-# incremental global routes made no pass at all within eight minutes at this size
+# repair with global-route parasitics
+# setup repair here is limited to the worst endpoint of each group, since a full pass over every
+# violating endpoint made no progress within eight minutes at this size
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_out/congestion_repair.rpt
@@ -36,12 +37,20 @@ estimate_parasitics -global_routing
 report_figures repaired
 
 # antennas
-# repair before detailed routing stopped with GRT-0183 (heap underflow) while rerouting a hold
-# buffer's net into an SRAM pin, so the routed design is checked and repaired in the eco stage
+# an earlier run stopped here with GRT-0183 (heap underflow) on a hold buffer's net into an SRAM pin;
+# the stage then goes on without diodes and the routed design is checked again after detailed routing
+if {[catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20} message]} {
+  puts "antenna repair stopped: $message"
+}
+write_stage antennas
+
 # detailed route
 detailed_route -output_drc $flow_out/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $flow_out/antenna.rpt
 write_stage routed
+if {[report_unrouted] > 0} {
+  error "open nets after detailed routing"
+}
 
 # fill
 # plain fill cells only, since the kit's decap cells break M1.b beside routed wires
@@ -54,14 +63,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement -verbose
 
-write_stage final
-write_def $flow_out/final.def
-write_sdc -no_timestamp $flow_out/final.sdc
+write_stage route
+write_sdc -no_timestamp $flow_out/route.sdc
 
 # extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_out/final.spef
-read_spef -corner slow $flow_out/final.spef
-read_spef -corner fast $flow_out/final.spef
-report_figures final
+write_spef $flow_out/route.spef
+read_spef -corner slow $flow_out/route.spef
+read_spef -corner fast $flow_out/route.spef
+report_figures route
