@@ -266,7 +266,7 @@ A report is loaded when rpt_valid is low, and rpt_valid is then high from the ne
 Verification
 ~~~~~~~~~~~~
 
-The Python models model/stream.py (intake and drop rules, ready cycle), model/beam.py (bit-exact beams) and model/control.py (slot schedule, beam_valid cycle, drain, report register) define the expected behaviour. tests/front/gen_cases.py writes the cases into tests/cases/front/, and tests/front/run.sh builds the unit bench (buffer, MAC, control, report and pass-through in tests/front/front_tb.sv, with the kit's SRAM models under FUNCTIONAL) in /var/cache/bethel/work/front/ and runs each case. The bench checks every beam_valid with its cycle, tag and data, every change of active, every rise of rpt_valid with its data and every fall, the final snapshot_drops and report_drops, that rpt_data and beam_data hold between loads, and the pass-through output against the input two cycles earlier.
+The Python models model/stream.py (intake and drop rules, ready cycle), model/beam.py (bit-exact beams) and model/control.py (slot schedule, beam_valid cycle, drain, report register) define the expected behaviour. tests/front/gen_cases.py writes the cases into tests/cases/front/, and tests/front/run.sh builds the unit bench (buffer, MAC, control, report and pass-through in tests/front/front_tb.sv, with the kit's SRAM models under FUNCTIONAL) in build/work/front/ and runs each case. The bench checks every beam_valid with its cycle, tag and data, every change of active, every rise of rpt_valid with its data and every fall, the final snapshot_drops and report_drops, that rpt_data and beam_data hold between loads, and the pass-through output against the input two cycles earlier.
 
 .. list-table:: Unit bench cases
    :header-rows: 1

@@ -324,7 +324,7 @@ Verification
 
 model/cordic.py models one rotator pipeline bit-exactly, including its stored decisions. model/qr.py models the fold (fold), the address map, the word format, the forgetting and the input scaling, and at snapshot level the discard and publication rules (Snapshots) with the band-0 hold times above.
 
-tests/rotator/run.sh builds the rotator bench with Verilator in /var/cache/bethel/work/qr/rotator and drives the 509 slots of tests/cases/rotator/slots.hex, written by tests/rotator/gen_cases.py: vectoring on both axes and in all four quadrants at full scale (including -2^23) and near zero, each followed by rotation slots, random slots across the lane range and the slots of real folds, with gaps of 0 to 5 cycles. Every output is compared bit for bit and every pass is timed.
+tests/rotator/run.sh builds the rotator bench with Verilator in build/work/qr/rotator and drives the 509 slots of tests/cases/rotator/slots.hex, written by tests/rotator/gen_cases.py: vectoring on both axes and in all four quadrants at full scale (including -2^23) and near zero, each followed by rotation slots, random slots across the lane range and the slots of real folds, with gaps of 0 to 5 cycles. Every output is compared bit for bit and every pass is timed.
 
 tests/qr/run.sh builds the unit bench with the kit's SRAM model for the package's ROTATORS and, by parameter override, for the other two values, and runs tests/cases/qr/folds_r1.txt to folds_r3.txt from tests/qr/gen_cases.py. Each file holds a session at k = 4 and one at k = 10 with random, small and full-scale beams, one snapshot per slot with a gap of five slots, and the beam_valid cycles of the MAC. The file for one pipeline adds a session at k = 7 whose beams come 329, 330 and 331 cycles after an accepted one, and two accepted folds in slots 1 and 2 of one period, of which only the first publishes. The bench compares every write at the working factor by address and order, every publication write, the count of publish_done and the writes before each, the final SRAM contents and busy, and checks that publication writes fall between timer 512 and 127.
 

@@ -437,7 +437,7 @@ Verification
 The model model/ring.py follows the stage cycle by cycle (RingStage, RingChain) and builds
 and parses packets. tests/ring/run.sh generates the packet trace from the model, checks it
 against tests/cases/ring/trace.hex and tests/cases/ring/table_writes.hex, builds the bench in
-/var/cache/bethel/work/ring/ with Verilator and runs it. The bench chains four ring stages,
+build/work/ring/ with Verilator and runs it. The bench chains four ring stages,
 each with its table receiver and status sender, on ck_ring at 25 MHz and ck_core at 144 MHz.
 
 .. list-table:: Bench cases

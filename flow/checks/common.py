@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-WORK = Path(os.environ.get("CHECKS_WORK", "/var/cache/bethel/work/checks"))
+WORK = Path(os.environ.get("CHECKS_WORK", ROOT / "build/checks"))
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 SRAM_VIEWS = PDK / "libs.ref/sg13g2_sram"

@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=${BENCH_BUILD:-/var/cache/bethel/work/bench}
+build=${BENCH_BUILD:-$root/build/work/bench}
 jobs=${BENCH_JOBS:-3}
 period_ns=6.944
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

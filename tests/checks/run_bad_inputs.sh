@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=${CHECKS_BAD_WORK:-/var/cache/bethel/work/checks/bad}
+work=${CHECKS_BAD_WORK:-$root/build/work/checks/bad}
 export CHECKS_WORK=$work
 mkdir -p "$work"
 errors=0

@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-WORK=${WORK:-/var/cache/bethel/work/fit}
+WORK=${WORK:-$ROOT/build/work/fit}
 SRAM=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 THREADS=${THREADS:-2}
 

@@ -3,7 +3,7 @@
 # builds the other band counts by parameter override and runs them too
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=/var/cache/bethel/work/qr/qr
+work=$root/build/work/qr/qr
 mkdir -p "$work"
 cd "$root" || exit 1
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

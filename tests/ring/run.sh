@@ -2,7 +2,7 @@
 # builds and runs the ring unit bench; exits non-zero on any failure
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=/var/cache/bethel/work/ring
+work=$root/build/work/ring
 mkdir -p "$work"
 cd "$root" || exit 1
 

@@ -2,7 +2,7 @@
 # builds and runs the rotator unit bench; exits non-zero on any failure
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=/var/cache/bethel/work/qr/rotator
+work=$root/build/work/qr/rotator
 mkdir -p "$work"
 cd "$root" || exit 1
 
