@@ -27,6 +27,9 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 6944
+# state registers keep their written encoding, because the rtl check pairs them bit by bit
+export SYNTH_ARGS = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(BETHEL_ROOT)/flow/synth_canonicalize.tcl
 # the area script maps for delay here and gave faster logic on this kit than the speed script
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1

@@ -19,7 +19,7 @@ $(STAMPS)/%.md5: FORCE
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BETHEL_ROOT)/flow/config.mk \
   BETHEL_ROOT=$(BETHEL_ROOT) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
 
-SYNTH_SOURCES = $(wildcard $(BETHEL_ROOT)/rtl/*.sv) $(BETHEL_ROOT)/flow/config.mk
+SYNTH_SOURCES = $(wildcard $(BETHEL_ROOT)/rtl/*.sv) $(BETHEL_ROOT)/flow/config.mk $(BETHEL_ROOT)/flow/synth_canonicalize.tcl
 $(STAMPS)/synth.md5: $(SYNTH_SOURCES)
 $(FLOW_OUT)/synth.v: $(STAMPS)/synth.md5
 	mkdir -p $(FLOW_OUT)
