@@ -143,9 +143,10 @@ proc trim_branches {limit} {
   set block [ord::get_db_block]
   dict for {name figures} [branch_latency] {
     lassign $figures early late
+    # the first pad hangs on the trunk net, which is never rerouted, so it stays
     set pads [llength [get_cells -quiet clock_${name}_pad_*]]
-    set count [expr {min($pads, max(0, int(ceil(($late - $limit) / $pad_step))))}]
-    if {$count == 0} {
+    set count [expr {min($pads - 1, max(0, int(ceil(($late - $limit) / $pad_step))))}]
+    if {$count <= 0} {
       continue
     }
     puts [format "branch %-10s %.3f to %.3f ns, %d of %d pad buffers removed" $name $early $late $count $pads]
@@ -261,6 +262,39 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
+# registers that the tree builder hung on an inner buffer, next to the leaf buffers it drives
+proc inner_sinks {} {
+  set arrivals [sink_arrivals]
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [$output getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set registers {}
+    set inner 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {$inner} {
+      foreach iterm $registers {
+        dict set sinks $iterm [dict get $arrivals $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+
 proc balance_leaves {estimate limit} {
   global pad_step
   set added 0
@@ -272,6 +306,15 @@ proc balance_leaves {estimate limit} {
     }
     set target [expr {min($latest, $limit)}]
     set padded 0
+    # a register on an inner buffer gets its own pad chain
+    dict for {iterm late} [inner_sinks] {
+      set count [expr {max(0, int(floor(($target - $late) / $pad_step)))}]
+      lassign [[$iterm getInst] getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        clock_buffer clock_leaf_pad_[incr ::leaf_pads] [$iterm getNet] [list $iterm] [microns $x] [microns $y] sg13g2_buf_2
+        incr padded
+      }
+    }
     dict for {inst late} $leaves {
       set count [expr {max(0, int(floor(($target - $late) / $pad_step)))}]
       if {$round > 0} {

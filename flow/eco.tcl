@@ -34,16 +34,29 @@ remove_fillers
 global_route -start_incremental
 
 # clock balance
-# early leaves get pad buffers on their own input nets; nets with the trunk rule stay as routed, since
-# the incremental router left three of them open in an earlier round
+# late branches lose pad buffers and early leaves get them on their own input nets; nets with the
+# trunk rule stay as routed, since the incremental router left three of them open in an earlier round
 source flow/clock_balance.tcl
+trim_branches 2.75
 balance_leaves {} 2.75
 balance_srams
 
 # repair
+# to the tighter transition limit of the route stage
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
+
+# reset removal
+# in shift mode the tester drives the resets against the clocks, so the reset pins into the
+# synchronizers get the removal check that func mode leaves out; it is repaired here and the func
+# constraints are read again
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}[at_mean_arrival ck_core] -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival ck_ring] -min 0.0 [get_ports rst_ring_n]
+repair_timing -hold -hold_margin 0.05
+read_constraints
 
 # factor sram input
 # antenna repair stopped with GRT-0183 on the net from a hold buffer north of the SRAM into A_DIN[10]

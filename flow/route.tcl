@@ -27,6 +27,9 @@ report_figures groute
 # setup repair here is limited to the worst endpoint of each group, since a full pass over every
 # violating endpoint made no progress within eight minutes at this size
 global_route -start_incremental
+# the library's transition limits allow size-1 drivers on 0.25 pF routed nets with 1.5 ns edges,
+# which cost up to 2 ns on the fit's select paths, so repair works to a tighter limit
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 0.03
