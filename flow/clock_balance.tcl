@@ -262,10 +262,11 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
-# registers that the tree builder hung on an inner buffer, next to the leaf buffers it drives
+# registers that the tree builder hung on an inner buffer, next to the leaf buffers it drives,
+# grouped by that buffer with the latest arrival of the group
 proc inner_sinks {} {
   set arrivals [sink_arrivals]
-  set sinks {}
+  set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
       continue
@@ -275,6 +276,7 @@ proc inner_sinks {} {
       continue
     }
     set registers {}
+    set late {}
     set inner 0
     foreach iterm [$output getITerms] {
       if {![$iterm isInputSignal]} {
@@ -284,18 +286,17 @@ proc inner_sinks {} {
         set inner 1
       } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
         lappend registers $iterm
+        lappend late [dict get $arrivals $iterm]
       }
     }
-    if {$inner} {
-      foreach iterm $registers {
-        dict set sinks $iterm [dict get $arrivals $iterm]
-      }
+    if {$inner && [llength $registers] > 0} {
+      lappend groups [list $output $registers [tcl::mathfunc::max {*}$late]]
     }
   }
-  return $sinks
+  return $groups
 }
 
-proc balance_leaves {estimate limit} {
+proc balance_leaves {estimate limit {inner 0}} {
   global pad_step
   set added 0
   for {set round 0} {$round < 3} {incr round} {
@@ -306,14 +307,22 @@ proc balance_leaves {estimate limit} {
     }
     set target [expr {min($latest, $limit)}]
     set padded 0
-    # a register on an inner buffer gets its own pad chain
-    dict for {iterm late} [inner_sinks] {
+    # the registers of an inner buffer move behind one pad chain, whose last buffer drives them
+    foreach group [expr {$inner ? [inner_sinks] : {}}] {
+      lassign $group net registers late
       set count [expr {max(0, int(floor(($target - $late) / $pad_step)))}]
-      lassign [[$iterm getInst] getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        clock_buffer clock_leaf_pad_[incr ::leaf_pads] [$iterm getNet] [list $iterm] [microns $x] [microns $y] sg13g2_buf_2
-        incr padded
+      if {$count == 0} {
+        continue
       }
+      lassign [[[lindex $registers 0] getInst] getLocation] x y
+      set last [clock_buffer clock_leaf_pad_[incr ::leaf_pads] $net $registers [microns $x] [microns $y] sg13g2_buf_4]
+      set driver [[$last getFirstOutput] getInst]
+      for {set i 1} {$i < $count} {incr i} {
+        set input [$driver findITerm A]
+        clock_buffer clock_leaf_pad_[incr ::leaf_pads] $net [list $input] [microns $x] [microns $y] sg13g2_buf_2
+        set driver [[[$input getNet] getFirstOutput] getInst]
+      }
+      incr padded $count
     }
     dict for {inst late} $leaves {
       set count [expr {max(0, int(floor(($target - $late) / $pad_step)))}]

@@ -38,7 +38,7 @@ global_route -start_incremental
 # trunk rule stay as routed, since the incremental router left three of them open in an earlier round
 source flow/clock_balance.tcl
 trim_branches 2.75
-balance_leaves {} 2.75
+balance_leaves {} 2.75 1
 balance_srams
 
 # repair
