@@ -42,7 +42,12 @@ balance_leaves {} 2.75 1
 balance_srams
 
 # repair
-# to the tighter transition limit of the route stage
+# to the tighter transition limit of the route stage; the tree stays as balanced, since a sized
+# clock buffer would reroute nets with the trunk rule
+set tree_cells [get_cells -quiet {clock_* clkbuf_* clkload*}]
+set tree_nets [get_nets -quiet {clock_* clknet_* ck_core ck_ring}]
+set_dont_touch $tree_cells
+set_dont_touch $tree_nets
 set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.02
@@ -57,6 +62,8 @@ set_input_delay {*}[at_mean_arrival ck_core] -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival ck_ring] -min 0.0 [get_ports rst_ring_n]
 repair_timing -hold -hold_margin 0.05
 read_constraints
+unset_dont_touch $tree_cells
+unset_dont_touch $tree_nets
 
 # factor sram input
 # antenna repair stopped with GRT-0183 on the net from a hold buffer north of the SRAM into A_DIN[10]
@@ -96,19 +103,36 @@ foreach inst $locked {
 check_placement -verbose
 
 # wires of every net whose pins changed
-# the detailed router keeps existing wires, so the changed nets lose theirs and are routed again
-set changed 0
+# the detailed router keeps existing wires, so the changed nets lose theirs and are routed again;
+# a cell that moved or changed size loses the wires of all its nets, any other cell only those of
+# the pins that changed net, so that a register behind a new clock pad keeps its data wires
+set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
+  set state [cell_state $inst]
+  set old {}
+  set whole 1
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {$old eq $state} {
+      continue
+    }
+    set whole [expr {[lrange $old 0 2] ne [lrange $state 0 2]}]
   }
+  set index 3
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
+    if {$net ne "NULL" && ![$net isSpecial] && ($whole || [lindex $old $index] ne [lindex $state $index])} {
+      dict set nets [$net getName] $net
     }
+    incr index
+  }
+}
+set changed 0
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
   }
 }
 puts "eco: $changed nets to route again"
