@@ -16,6 +16,9 @@ parser.add_argument("--odb", help="database of the instance, for its schematic")
 parser.add_argument("--pitch", type=float, help="instance pitch in um; default the die width of --odb, "
                     "else the width of the placement boundary")
 parser.add_argument("--no-density", action="store_true", help="leave out density rules, for small test layouts")
+parser.add_argument("--seams", type=float, help="run the DRC on windows this many um either side of each seam "
+                    "instead of the whole array, density rules left out")
+parser.add_argument("--only", choices=["drc", "lvs"], help="run one of the two decks")
 args = parser.parse_args()
 
 try:
@@ -70,6 +73,24 @@ for copy in range(COPIES):
 array_gds = work / f"{array}.gds"
 layout.write(str(array_gds), kdb.SaveLayoutOptions())
 
+# seam windows
+# every instance is checked whole by the sign-off DRC, so the array adds only what lies near a seam
+drc_gds, drc_top = array_gds, array
+if args.seams:
+    extent = top.dbbox()
+    windows = [kdb.DBox(copy * pitch - args.seams, extent.bottom, copy * pitch + args.seams, extent.top).to_itype(layout.dbu)
+               for copy in range(1, COPIES)]
+    seams = layout.create_cell(f"{array}_seams")
+    for clipped in layout.multi_clip(top.cell_index(), windows):
+        seams.insert(kdb.CellInstArray(clipped, kdb.Trans()))
+    drc_top = seams.name
+    drc_gds = work / f"{drc_top}.gds"
+    options = kdb.SaveLayoutOptions()
+    options.add_cell(seams.cell_index())
+    layout.write(str(drc_gds), options)
+    figure("seam_window_um", args.seams)
+    print(f"note: DRC on {COPIES - 1} windows of {2 * args.seams:.0f} um across the seams, density rules left out")
+
 # schematic: each instance's outputs drive the next one's inputs, all other pins stay apart
 text = need(block_cdl).read_text()
 header = re.search(rf"^\.SUBCKT\s+{re.escape(args.cell)}\b(.*?)(?=^[^+])", text, re.MULTILINE | re.DOTALL | re.IGNORECASE)
@@ -97,47 +118,74 @@ lines += [".ENDS", ""]
 array_cdl = work / f"{array}.cdl"
 array_cdl.write_text("\n".join(lines))
 
+def marker_box(value):
+    for test, shape in (("is_box", "box"), ("is_polygon", "polygon"), ("is_edge", "edge"), ("is_edge_pair", "edge_pair")):
+        if getattr(value, test)():
+            found = getattr(value, shape)()
+            return found if shape == "box" else found.bbox()
+    return None
+
+
 # drc
 tech = PDK / "libs.tech/klayout/tech"
 drc_dir = work / "drc"
 shutil.rmtree(drc_dir, ignore_errors=True)
-drc_command = ["python3", str(need(tech / "drc/run_drc.py")), f"--path={array_gds}", f"--topcell={array}",
-               f"--run_dir={drc_dir}", f"--mp={THREADS}", f"--density_thr={THREADS}", "--run_mode=deep"]
-if args.no_density:
-    drc_command.append("--no_density")
-    print("note: density rules left out")
-drc_output = run(drc_command, work / "drc.log", 7200, allowed=(0, 1))
-reports = sorted(drc_dir.glob("*.lyrdb"))
-if not reports:
-    cannot_run(f"the DRC wrote no result database, log {work / 'drc.log'}")
 violations = {}
-for report in reports:
-    database = rdb.ReportDatabase("drc")
-    database.load(str(report))
-    for item in database.each_item():
-        rule = database.category_by_id(item.category_id()).name()
-        violations[rule] = violations.get(rule, 0) + 1
-if "Passed" not in drc_output and not violations:
-    cannot_run(f"the DRC neither passed nor reported a violation, log {work / 'drc.log'}")
+if args.only != "lvs":
+    drc_command = ["python3", str(need(tech / "drc/run_drc.py")), f"--path={drc_gds}", f"--topcell={drc_top}",
+                   f"--run_dir={drc_dir}", f"--mp={THREADS}", f"--density_thr={THREADS}", "--run_mode=deep"]
+    if args.no_density or args.seams:
+        drc_command.append("--no_density")
+        print("note: density rules left out")
+    drc_output = run(drc_command, work / "drc.log", 7200, allowed=(0, 1))
+    # in a seam window the cut at its outer edges makes shapes of its own, so only markers well inside
+    # the window count there
+    inside = (args.seams or 0) - 5.0
+    clipped = 0
+    for report in sorted(drc_dir.glob("*.lyrdb")):
+        database = rdb.ReportDatabase("drc")
+        database.load(str(report))
+        for item in database.each_item():
+            rule = database.category_by_id(item.category_id()).name()
+            if args.seams:
+                boxes = [marker_box(value) for value in item.each_value()]
+                boxes = [box for box in boxes if box is not None]
+                if not boxes:
+                    cannot_run(f"a {rule} marker without a shape in {report}")
+                centre = boxes[0].center().x
+                if min(abs(centre - copy * pitch) for copy in range(1, COPIES)) > inside:
+                    clipped += 1
+                    continue
+            violations[rule] = violations.get(rule, 0) + 1
+    if args.seams:
+        figure("drc_markers_at_window_edges", clipped)
+    if "Passed" not in drc_output and not violations:
+        cannot_run(f"the DRC neither passed nor reported a violation, log {work / 'drc.log'}")
+    figure("drc_violations", sum(violations.values()))
+    for rule, count in sorted(violations.items()):
+        figure(f"drc_{rule}", count)
+else:
+    print("note: DRC left out")
 
 # lvs
 lvs_dir = work / "lvs"
 shutil.rmtree(lvs_dir, ignore_errors=True)
-lvs_output = run(["python3", str(need(tech / "lvs/run_lvs.py")), f"--layout={array_gds}", f"--netlist={array_cdl}",
-                  f"--topcell={array}", f"--run_dir={lvs_dir}", "--run_mode=deep", "--ignore_top_ports_mismatch"],
-                 work / "lvs.log", 7200, allowed=(0, 1))
-logs = "\n".join(path.read_text(errors="replace") for path in lvs_dir.rglob("*.log")) + lvs_output
-if "Netlists match" in logs and "don't match" not in logs:
-    lvs_match = True
-elif "don't match" in logs:
-    lvs_match = False
+lvs_match = True
+if args.only != "drc":
+    lvs_output = run(["python3", str(need(tech / "lvs/run_lvs.py")), f"--layout={array_gds}", f"--netlist={array_cdl}",
+                      f"--topcell={array}", f"--run_dir={lvs_dir}", "--run_mode=deep", "--ignore_top_ports_mismatch"],
+                     work / "lvs.log", 14400, allowed=(0, 1))
+    logs = "\n".join(path.read_text(errors="replace") for path in lvs_dir.rglob("*.log")) + lvs_output
+    if "Netlists match" in logs and "don't match" not in logs:
+        lvs_match = True
+    elif "don't match" in logs:
+        lvs_match = False
+    else:
+        cannot_run(f"the LVS gave no comparison result, log {work / 'lvs.log'}")
+    figure("lvs_match", int(lvs_match))
 else:
-    cannot_run(f"the LVS gave no comparison result, log {work / 'lvs.log'}")
+    print("note: LVS left out")
 
-figure("drc_violations", sum(violations.values()))
-for rule, count in sorted(violations.items()):
-    figure(f"drc_{rule}", count)
-figure("lvs_match", int(lvs_match))
 failures = [f"DRC {rule}: {count}" for rule, count in sorted(violations.items())]
 if not lvs_match:
     failures.append(f"LVS: netlists do not match, see {lvs_dir}")

@@ -54,6 +54,9 @@ expect abutment "strm_in_data\[0\] y" \
   python3 flow/checks/abutment.py tests/cases/abutment/shifted_pins.lef
 expect array_decks "DRC M3.b" \
   ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/offset_pin.gds" --cell test_block --cdl "$work/offset_pin.cdl" --no-density
+expect array_decks "DRC M3.b" \
+  ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/offset_pin.gds" --cell test_block --cdl "$work/offset_pin.cdl" \
+    --seams 8 --only drc
 expect model_vs_flat "q setup slack" \
   python3 flow/checks/model_vs_flat.py tests/cases/clock_tree/slow_tree.v --top slow_tree --sdc tests/cases/model_vs_flat/slow_tree.sdc \
     --models tests/cases/model_vs_flat/slow_tree_early_output.lib
