@@ -29,7 +29,31 @@ if {[expr {[info exists ::env(ECO_ANTENNAS)] ? $::env(ECO_ANTENNAS) : 1}]} {
 }
 
 # detailed route
-detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# a pin beside new cells can lose its access points (DRT-1231) while its net keeps its old wires, so
+# the nets of the pins named in the log lose their wires too and the route runs again
+set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$flow_out/eco.log"}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set file [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins, $cleared nets cleared"
+}
 check_antennas -report_file $flow_out/eco_antenna.rpt
 if {[report_unrouted] > 0} {
   write_stage eco_open
