@@ -30,29 +30,49 @@ if {[expr {[info exists ::env(ECO_ANTENNAS)] ? $::env(ECO_ANTENNAS) : 1}]} {
 
 # detailed route
 # a pin beside new cells can lose its access points (DRT-1231) while its net keeps its old wires, so
-# the nets of the pins named in the log lose their wires too and the route runs again
-set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$flow_out/eco.log"}]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  set file [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error $message
-  }
+# the nets of the pins that the router names lose their wires too and the route runs again;
+# ECO_ACCESS_LOG names the log of an earlier attempt whose pins are cleared first
+proc clear_access {text} {
   set cleared 0
-  foreach {match pin} $pins {
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  puts "eco: detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins, $cleared nets cleared"
+  return $cleared
+}
+# routed incrementally, r08 stopped three times with DRT-1231 on output pins of untouched clock
+# buffers, whose access points the router had not computed; every net is therefore routed again on
+# its guides from global routing
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route on their guides"
+if {[info exists ::env(ECO_ACCESS_LOG)]} {
+  set file [open $::env(ECO_ACCESS_LOG)]
+  puts "eco: [clear_access [read $file]] nets cleared from $::env(ECO_ACCESS_LOG)"
+  close $file
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set cleared [clear_access $output]
+  if {$attempt == 3 || $cleared == 0} {
+    error $message
+  }
+  puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
 }
 check_antennas -report_file $flow_out/eco_antenna.rpt
 if {[report_unrouted] > 0} {

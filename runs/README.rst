@@ -76,5 +76,25 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 167 antenna nets
      - 94,206
      - 1,436,203
+   * - r07 leaf padding, repair at global route (r03 placement)
+     - 8b5de52
+     - routed, extracted; ECO stopped in incremental global route
+     - -1.926
+     - -41.8
+     - -0.091
+     - 0
+     - 0 (router), 17 antenna nets
+     - 94,890
+     - 1,444,451
+   * - r08 synthesis with RTL names, clean rebuild, route
+     - 8b5de52
+     - routed, extracted
+     - -0.130
+     - -0.13
+     - -0.017
+     - 0
+     - 0 (router), 18 antenna nets
+     - 95,072
+     - 1,451,593
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst.
