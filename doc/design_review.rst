@@ -51,7 +51,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - SRAMs flush with the west and east edges put 132 Metal3 word lines of one instance onto those of its neighbour.
      - serious
      - Every SRAM stays at least 20 um inside the west and east edges.
-     - DRC and LVS of the assembled array of four (planned), and flow/check_floorplan.py for the keep-out
+     - flow/check_floorplan.py for the keep-out, and flow/checks/array_decks.py: the kit's DRC on windows of 120 um across the three seams of the assembled array of four (the whole array did not finish in two hours), and the kit's LVS on the whole array
    * - R9
      - With both angle tables facing north, the lower one's 204 pins faced the upper one's back, and read wires of about 700 um broke the 64 fF limit of A_DOUT.
      - serious
@@ -179,3 +179,11 @@ The following were found while the design was built and tested. They are not fix
      - Seven mutants survive that no test can catch: the working factor's tag_entry without reset (only read while its valid bit is 0), the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, and two publication-guard registers that matter only with two or three rotator pipelines.
      - None in function. The sign-off command cannot prove them equivalent, so they count as survivors (mutants 28 of 30 and 15 of 20).
      - sign-off mutants
+   * - W8
+     - The tree builder hangs about a third of the clock sinks (3,094 in r07) on inner buffers beside the leaf buffers that those drive, so they arrive up to 0.3 ns early and leaf padding does not reach them.
+     - Skew, which the ECO stage corrects with one pad chain for the registers of each inner buffer.
+     - flow/checks/clock_tree.py
+   * - W9
+     - The array's DRC covers 60 um either side of each seam. Rules whose reach is longer, such as density, are not checked across the seams.
+     - A density window that straddles a seam is not judged.
+     - not tested

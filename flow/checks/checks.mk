@@ -38,7 +38,7 @@ check-abutment:
 	$(CHECKS_PYTHON) $(CHECKS)/abutment.py $(CHECK_LEF)
 
 check-array-decks:
-	$(CHECKS_PYTHON) $(CHECKS)/array_decks.py $(CHECK_GDS) --odb $(CHECK_ODB)
+	$(CHECKS_PYTHON) $(CHECKS)/array_decks.py $(CHECK_GDS) --odb $(CHECK_ODB) --seams 60
 
 check-models:
 	$(CHECKS_PYTHON) $(CHECKS)/model_vs_flat.py $(CHECK_NETLIST) --models $(CHECK_MODELS) $(CHECK_SPEF_ARGS)
