@@ -308,6 +308,8 @@ The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide 
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
+The synthesis of the database of record (r08) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its clock tree, repair at global route, ECO padding and hold buffers bring the standard cells to 1,483,169 um2, 1.188 times the synthesized area and just over the 1.18 allowed. The ECO stage's 2,600 clock pad buffers and repair account for 31,576 um2 of it. The utilization is then (407,678 + 1,483,169) / 3,486,598 = 54.2%.
+
 Port budgets
 ------------
 
