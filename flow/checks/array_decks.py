@@ -142,7 +142,8 @@ if args.only != "lvs":
     # the window count there
     inside = (args.seams or 0) - 5.0
     clipped = 0
-    for report in sorted(drc_dir.glob("*.lyrdb")):
+    reports = sorted(drc_dir.glob("*.lyrdb"))
+    for report in reports:
         database = rdb.ReportDatabase("drc")
         database.load(str(report))
         for item in database.each_item():
@@ -159,8 +160,8 @@ if args.only != "lvs":
             violations[rule] = violations.get(rule, 0) + 1
     if args.seams:
         figure("drc_markers_at_window_edges", clipped)
-    if "Passed" not in drc_output and not violations:
-        cannot_run(f"the DRC neither passed nor reported a violation, log {work / 'drc.log'}")
+    if "Passed" not in drc_output and not reports:
+        cannot_run(f"the DRC neither passed nor wrote a report, log {work / 'drc.log'}")
     figure("drc_violations", sum(violations.values()))
     for rule, count in sorted(violations.items()):
         figure(f"drc_{rule}", count)
