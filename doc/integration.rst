@@ -96,6 +96,11 @@ The stream takes exactly 2 ck_core cycles through each instance, whatever its st
 
 The ring controller addresses instance n with hop n+1 and all four instances with hop 63. A packet leaves the east end of instance 3 with hop 0 if it was executed by the instance it addressed, with hop h - 4 if it carried a hop h from 5 to 62 and found no instance, and with hop 63 if it was a broadcast. A broadcast read returns the value of instance 3. After a ring reset an instance takes no packet until it has seen ring_in_frame low, so the controller must leave at least one idle cycle before the first packet.
 
+Views
+-----
+
+flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/views: the abstract LEF, the netlist, the SDC and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model written in a session of its own. The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. On r08 the models agree with flat timing of the routed netlist within 26.3 ps at slow on every port path (flow/checks/model_vs_flat.py). The largest error is on ck_ring, whose pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
+
 What the chip provides
 ----------------------
 

@@ -96,5 +96,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 18 antenna nets
      - 95,072
      - 1,451,593
+   * - r08 ECO stage, whole sign-off run (database of record)
+     - 8b5de52
+     - ECO, routed, extracted, GDS, views, sign-off
+     - -0.353
+     - -1.91
+     - -0.003
+     - 0
+     - 0 (router), 10 antenna nets
+     - 98,043
+     - 1,483,169
 
 Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst.
