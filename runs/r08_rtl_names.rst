@@ -100,3 +100,26 @@ The project's clock check on the views' parasitics (flow/checks/clock_tree.py) g
      - 0.318
 
 Skew now meets 0.6 ns at every corner. The insertion delay misses 2.7 ns at slow, because the latest branches had no pad buffer left to remove and their own trees end at 2.9 ns.
+
+Sign-off
+--------
+
+The whole run (`signoff run signoff/bethel_doa.toml -j 12 --record`, 2 hours 5 minutes, the kit's DRC 91 of them) ended::
+
+    SIGNOFF FAIL bethel_doa (not signed off): 24 passed; failed: rtl, record; open: antenna, slack, clocks, electrical
+
+rtl and record failed only on their rows in the pending list, which the run read before it was updated for r08 (`nothing fails under the pending row bethel_doa:rtl: remove the row`). The rtl comparison itself passed all seven items, with one of 30,860 points resting on 20,000 random cycles. The open items::
+
+    fail setup/func/slow_1p08V_125C: -0.35348 ns, u_fit.u_table_a.u_macro/A_DOUT[34] to u_fit.table_a_data[34]$_DFF_P_/D; 27 of 19640 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.003096 ns, u_qr.u_factor.sram_write_data[46]$_SDFF_PP0_/Q to u_qr.u_factor.u_sram.u_macro/A_DIN[46]; 1 of 19631 endpoints miss
+    fail slew/func/slow_1p08V_125C: 27 pins over; worst u_fit.u_table_b.u_macro/A_DIN[15] 3.326 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 15 pins over; worst wire35924/X 398.3 fF (at most 300)
+    fail fanout/func/slow_1p08V_125C: 13 pins over; worst clkbuf_0_clock_gated_2_out_regs/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C: 245.69 ps (at most 150), u_buffer.drops[0]$_DFF_PN0_/CLK; 6 of 9575 pins over
+    fail nets: 10 nets break an antenna rule (worst ratio 668.81 on Metal3 at output34261/A)
+
+The setup misses are all SRAM reads of the angle tables: the table clocks at 2.58 ns, 5.48 ns of access time, and then 1.3 ns of wire and two repeaters to registers that placement put far from the pins, although the floorplan leaves a register band in front of table A's pins for them. The write data of both tables hang on one sg13g2_buf_1 about 1 mm from its pins, which repair could not buffer (RSZ-0075). Both call for the read and write registers of the tables to be placed in front of their pins, and for a buffer at each SRAM pin, in the next round.
+
+The project's own checks on r08: utilization 54.23%, idle power 6.37% of full load (7.97 of 125.19 mW), four-state and scan shift pass (7 x 1,327 and 277 flops), abutment 107 pairs, Liberty models within 26.3, 19.4 and 17.1 ps of flat timing, and the DRC of the array of four on windows across the seams with 0 violations.
+
+The tree stage of r08 ran with flow/clock_balance.tcl as it stood before the ECO's procedures for inner registers and trimming were added; the procedures that the tree stage calls are unchanged in the committed file. The ECO stage ran by hand: eco.tcl as committed, then eco_route.tcl alone from eco_placed.odb twice while the incremental routing stopped with DRT-1231, and a third time with every net routed again, which is the committed script.
