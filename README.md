@@ -49,7 +49,7 @@ The whole run read the pending list as it stood when it began, which still held 
 
 Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names, so that the sign-off rtl comparison passes; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change; the own checks, each seen failing on its bad input (`make check-bad-inputs`, 0 unexpected results on r08's scripts); the Liberty views within 26.3 ps of flat timing; ck_core skew within 0.6 ns at every corner; the shift-mode reset removal; DRC and LVS of the macro, and the DRC of the array of four across its seams.
 
-Open, each with its figure in signoff/pending: setup on the angle tables' read registers, which placement leaves up to 1.3 ns of wire from the SRAM pins, and one hold endpoint; slew and capacitance on the tables' write data, driven by one buffer round both tables; fanout on 13 clock-tree buffers; clock-pin slew on 6 pins; 10 antenna nets; the ck_core insertion delay at slow. The next round places the table read registers in the register band and the fit channel in front of the pins, buffers each SRAM pin net at its pin, splits the tree buffers over fanout 8 and shortens the latest branches. `make signoff` has not been run end to end from a clean checkout: r08 was built by make from an empty build folder through routing, and its ECO stage was run by hand while the ECO's routing was being made to work (runs/r08_rtl_names.rst).
+Open, each with its figure in signoff/pending: setup on the angle tables' read registers, which placement leaves up to 1.3 ns of wire from the SRAM pins, and one hold endpoint; slew and capacitance on the tables' write data, driven by one buffer round both tables; fanout on 13 clock-tree buffers; clock-pin slew on 6 pins; 10 antenna nets; the ck_core insertion delay at slow; the LVS of the assembled array of four, which had no result at this commit. The next round places the table read registers in the register band and the fit channel in front of the pins, buffers each SRAM pin net at its pin, splits the tree buffers over fanout 8 and shortens the latest branches. `make signoff` has not been run end to end from a clean checkout: r08 was built by make from an empty build folder through routing, and its ECO stage was run by hand while the ECO's routing was being made to work (runs/r08_rtl_names.rst).
 
 ## Repository
 
