@@ -189,8 +189,10 @@ proc center_roots {pattern distance} {
 
 # sram clock pins
 # each SRAM waits for the earliest register of its own tree, so that it never clocks later than its
-# read registers and stays inside the skew of the tree
-proc balance_srams {} {
+# read registers and stays inside the skew of the tree; with a ceiling, it waits no later than that,
+# which leaves its read paths the difference to their registers (r08's worst setup paths ran from
+# table SRAMs clocked 0.09 ns after their read registers)
+proc balance_srams {{ceiling 100.0}} {
   global pad_step
   set block [ord::get_db_block]
   set arrivals [sink_arrivals]
@@ -213,7 +215,7 @@ proc balance_srams {} {
     }
     set earliest [tcl::mathfunc::min {*}$registers]
     set arrival [dict get $arrivals $clock_pin]
-    set count [expr {max(0, int(floor(($earliest - $arrival - 0.05) / $pad_step)))}]
+    set count [expr {max(0, int(floor((min($earliest - 0.05, $ceiling) - $arrival) / $pad_step)))}]
     puts [format "sram %-32s clock %.3f ns, registers from %.3f ns, %d pad buffers" [$inst getName] $arrival $earliest $count]
     lassign [$clock_pin getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
@@ -263,7 +265,8 @@ proc leaf_arrivals {} {
 }
 
 # registers that the tree builder hung on an inner buffer, next to the leaf buffers it drives,
-# grouped by that buffer with the latest arrival of the group
+# grouped by that buffer with the latest arrival of the group; the last pad of a group is a buf_8,
+# since a buf_4 gave r08 clock-pin slews of 245.7 ps on six such registers
 proc inner_sinks {} {
   set arrivals [sink_arrivals]
   set groups {}
@@ -315,7 +318,7 @@ proc balance_leaves {estimate limit {inner 0}} {
         continue
       }
       lassign [[[lindex $registers 0] getInst] getLocation] x y
-      set last [clock_buffer clock_leaf_pad_[incr ::leaf_pads] $net $registers [microns $x] [microns $y] sg13g2_buf_4]
+      set last [clock_buffer clock_leaf_pad_[incr ::leaf_pads] $net $registers [microns $x] [microns $y] sg13g2_buf_8]
       set driver [[$last getFirstOutput] getInst]
       for {set i 1} {$i < $count} {incr i} {
         set input [$driver findITerm A]
@@ -347,3 +350,52 @@ proc balance_leaves {estimate limit {inner 0}} {
   return $added
 }
 set ::leaf_pads [llength [get_cells -quiet clock_leaf_pad_*]]
+
+# fanout
+# the tree builder's upper levels drove 16 buffers each (13 such buffers in r08), over the library's
+# fanout limit of 8; each such buffer gets a twin beside it on the same input net, which takes the
+# eastern half of its loads
+proc split_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set index [llength [get_cells -quiet clkbuf_split_*]]
+  foreach inst [$block getInsts] {
+    if {![regexp {_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set moved {}
+    foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+      lappend moved [lindex $entry 0]
+    }
+    incr split
+    incr index
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$index]
+    lassign [$inst getLocation] x y
+    $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $twin setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_split_$index]
+    $net setSigType CLOCK
+    foreach load $moved {
+      $load disconnect
+      $load connect $net
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $net
+    puts [format "fanout: %s drove %d loads, %d moved to %s" [$inst getName] [llength $loads] [llength $moved] [$twin getName]]
+  }
+  return $split
+}

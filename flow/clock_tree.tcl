@@ -168,11 +168,19 @@ foreach driver $gate_drivers {
   $inst setLocation [expr {$x - [um 9.6]}] $y
 }
 
+# fanout over the library's limit
+split_fanout 8
+
 # balance
+# r08 padded to 2.75 ns here and came to 2.939 ns of insertion at sign-off, with routing and the ECO
+# stage adding up to 0.2 ns; the tree is now padded to 2.45 ns, which the gated trees' latest leaves
+# (2.31 ns in r08) allow. The SRAMs wait for their earliest register but clock by 2.1 ns at the latest,
+# 0.35 ns ahead of the padded leaves, which is the read paths' share of the 0.6 ns skew limit.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-balance_branches {estimate_parasitics -placement} 2.75
-balance_leaves {estimate_parasitics -placement} 2.75
-balance_srams
+set ::clock_limit 2.45
+balance_branches {estimate_parasitics -placement} $::clock_limit
+balance_leaves {estimate_parasitics -placement} $::clock_limit
+balance_srams [expr {$::clock_limit - 0.35}]
 estimate_parasitics -placement

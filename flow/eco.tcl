@@ -36,10 +36,13 @@ global_route -start_incremental
 # clock balance
 # late branches lose pad buffers and early leaves get them on their own input nets; nets with the
 # trunk rule stay as routed, since the incremental router left three of them open in an earlier round
+# the limit is 0.15 ns under the 2.7 ns target, the growth from here to sign-off in r08
 source flow/clock_balance.tcl
-trim_branches 2.75
-balance_leaves {} 2.75 1
-balance_srams
+set clock_limit 2.55
+trim_branches $clock_limit
+balance_leaves {} $clock_limit 1
+balance_srams [expr {$clock_limit - 0.35}]
+split_fanout 8
 
 # repair
 # to the tighter transition limit of the route stage; the tree stays as balanced, since a sized
@@ -50,8 +53,10 @@ set_dont_touch $tree_cells
 set_dont_touch $tree_nets
 set_max_transition 0.75 [current_design]
 repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
+# the margins cover the difference to sign-off's extraction and derates: r08 ended here at -0.253 ns
+# of setup and signed off at -0.353 ns, and its last hold miss of 3 ps passed the flow's 0.03 ns margin
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.06
 
 # reset removal
 # in shift mode the tester drives the resets against the clocks, so the reset pins into the

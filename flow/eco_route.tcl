@@ -61,18 +61,38 @@ if {[info exists ::env(ECO_ACCESS_LOG)]} {
   puts "eco: [clear_access [read $file]] nets cleared from $::env(ECO_ACCESS_LOG)"
   close $file
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
+proc route_with_retries {} {
+  global flow_out
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set cleared [clear_access $output]
+    if {$attempt == 3 || $cleared == 0} {
+      error $message
+    }
+    puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
+  }
+}
+route_with_retries
+
+# antennas on the routed wires
+# r08's diodes from global-route guides left 10 nets over the ratio at sign-off (up to 668.8); the
+# routed nets are checked and get diodes, and their nets are routed again, for up to two rounds
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $flow_out/eco_antenna_$round.rpt]
+  if {![string is integer -strict $violations]} {
+    error "check_antennas gave no count: $violations"
+  }
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
     break
   }
-  set cleared [clear_access $output]
-  if {$attempt == 3 || $cleared == 0} {
-    error $message
-  }
-  puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
+  repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
+  route_with_retries
 }
 check_antennas -report_file $flow_out/eco_antenna.rpt
 if {[report_unrouted] > 0} {

@@ -54,7 +54,7 @@ $(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/pdn.log flow/pdn.tcl
 
 # global placement, scan chains and detailed placement in one session, saving global.odb and chains.odb on the way
-$(STAMPS)/placed.md5: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl $(FLOW_TCL)/load.tcl $(FLOW_SDC)
+$(STAMPS)/placed.md5: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl $(FLOW_TCL)/sram_pins.tcl $(FLOW_TCL)/load.tcl $(FLOW_SDC)
 $(FLOW_OUT)/placed.odb: $(STAMPS)/placed.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/place.log flow/place.tcl
 

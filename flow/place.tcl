@@ -12,6 +12,10 @@ write_stage global
 source flow/scan_chains.tcl
 write_stage chains
 
+# SRAM pins
+source flow/sram_pins.tcl
+buffer_sram_pins
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
