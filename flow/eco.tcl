@@ -39,9 +39,50 @@ global_route -start_incremental
 # the limit is 0.15 ns under the 2.7 ns target, the growth from here to sign-off in r08
 source flow/clock_balance.tcl
 set clock_limit 2.55
+
+# displaced pads
+# a leaf pad goes in beside its leaf buffer, but where the rows there are full, legalization put it
+# up to 90 um away, and its wire back to the leaf then ran round an SRAM: in r09 one such buf_2 drove
+# 0.25 pF and its leaf came 1.1 ns after the rest of its tree. Every pad that stands more than 25 um
+# from its load leaves the tree, before the leaves are balanced again.
+proc remove_displaced_pads {distance} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_leaf_pad_* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+    set offset [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
+    if {$offset > $distance} {
+      puts [format "displaced pad %s, %.0f um from %s" [$inst getName] $offset [[[lindex $loads 0] getInst] getName]]
+      remove_clock_buffer $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed displaced pads removed"
+}
+remove_displaced_pads 25.0
+
 trim_branches $clock_limit
 balance_leaves {} $clock_limit 1
-balance_srams [expr {$clock_limit - 0.35}]
+# the SRAMs clock ahead of their registers, but no more than 0.5 ns ahead of the latest sink, so that
+# the skew stays inside 0.6 ns
+set latest 0.0
+dict for {pin arrival} [sink_arrivals] {
+  set latest [expr {max($latest, $arrival)}]
+}
+puts [format "eco: latest sink %.3f ns" $latest]
+balance_srams [expr {max($clock_limit - 0.35, $latest - 0.5)}]
 split_fanout 8
 
 # repair
@@ -106,6 +147,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# new pads that legalization moved away from their loads leave again: an early leaf costs less than a detour
+remove_displaced_pads 25.0
 
 # wires of every net whose pins changed
 # the detailed router keeps existing wires, so the changed nets lose theirs and are routed again;
