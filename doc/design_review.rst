@@ -187,3 +187,15 @@ The following were found while the design was built and tested. They are not fix
      - The array's DRC covers 60 um either side of each seam. Rules whose reach is longer, such as density, are not checked across the seams.
      - A density window that straddles a seam is not judged.
      - not tested
+   * - W10
+     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them. In r09 one leaf pad landed 183 um from its leaf and drove 0.25 pF round an SRAM, so that its leaf came 1.1 ns after the rest of its tree; 22 more landed 25 to 38 um from the next pad of their chain.
+     - The ECO stage takes out every leaf pad that stands more than 25 um from its load, before balancing and again after legalization, so those leaves arrive up to one pad delay early. The skew still meets 0.6 ns in r09.
+     - flow/checks/clock_tree.py, and the ECO log's list of displaced pads
+   * - W11
+     - Hold repair puts delay cells (sg13g2_dlygate4sd3_1) where the hold margin is needed, which can be far from the pin they feed, and the ECO stage's repair_design works to 0.75 ns, above the SRAM data pins' own limit of 0.595 ns at slow. In r09 three of the fit's factor SRAM's A_DIN pins are fed by such delay cells, and one more of them and two of the QR factor SRAM's by repair buffers over long wires; the ECO's own report still listed A_DIN[13] at 0.75 ns against 0.60.
+     - Slew misses on six SRAM data pins at slow (signoff/pending, electrical). The next round repairs those nets to the pins' own limit after hold repair.
+     - sign-off electrical
+   * - W12
+     - A leaf buffer of the fit's factor-SRAM gated tree (clkbuf_4_2__f_clock_gated_2_out_regs) drives seven registers over 0.27 pF of wire; in r09 its displaced pad left the tree (W10), and nothing sizes or splits leaf buffers after that.
+     - Clock-pin slew of 290.8 ps at typical on five of its registers against 150 ps (sign-off clocks in r09).
+     - sign-off clocks

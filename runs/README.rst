@@ -96,7 +96,7 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 18 antenna nets
      - 95,072
      - 1,451,593
-   * - r08 ECO stage, whole sign-off run (database of record)
+   * - r08 ECO stage, whole sign-off run
      - 8b5de52
      - ECO, routed, extracted, GDS, views, sign-off
      - -0.353
@@ -107,4 +107,25 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 98,043
      - 1,483,169
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst.
+   * - r09 SRAM pin buffers, tree padded to 2.45 ns, fresh clone, route
+     - 8b5de52
+     - routed, extracted
+     - +0.067
+     - 0
+     - -0.023
+     - 0
+     - 0 (router), 17 antenna nets
+     - 95,062
+     - 1,452,202
+   * - r09 ECO stage, whole sign-off run (database of record)
+     - 8b5de52
+     - ECO, routed, extracted, GDS, views, sign-off
+     - -0.065
+     - -0.075
+     - -0.009
+     - 0
+     - 0 (router), 0 antenna nets
+     - 98,165
+     - 1,490,056
+
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst.

@@ -2,54 +2,54 @@
 
 Bethel-DOA is the direction-of-arrival tracker of the maritime satellite terminal, hardened as an arrayable macro in IHP SG13G2 at 144 MHz. It takes the 32-channel element stream on its west edge and repeats it on its east edge two cycles later, beamforms every snapshot into eight beams, folds each beamspace snapshot into an 8x8 triangular factor on a CORDIC rotator pipeline, refits a two-column signal subspace every 1,024 cycles and reports two 16-bit angles on a valid/ready port. A byte-wide register ring on its own 25 MHz clock carries configuration and table loads. Four instances abut west to east on the chip. The macro has one rotator pipeline (ROTATORS = 1, runs/r01_rotators.rst), about 71,600 synthesized logic cells and six SRAMs in a frozen outline of 1531.68 x 2298.24 um.
 
-![routed layout of r08: SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
+![routed layout of r09: SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: not signed off.** The design of record is run r08 (runs/r08_rtl_names.rst): RTL frozen at commit 8b5de52, synthesized with the RTL's register names and encodings, routed to GDS and through one ECO stage, with the hand-off views written. The whole sign-off run on it (`signoff run signoff/bethel_doa.toml --record`, figures in runs/signoff.csv) ended SIGNOFF FAIL with 24 checks passed. rtl and record failed only because the pending list that the run read still held their r04 rows, which their passing checks reported as stale; both rows are removed, and `signoff run --only rtl` with the list as committed passes rtl (7 of 7 items). record compares a whole run's figures with runs/signoff.csv, so it is judged again at the next whole run. antenna, slack, clocks and electrical are open. What fails is listed below and in signoff/pending with its figure: setup at slow on the angle tables' read registers (-0.353 ns, 27 endpoints), one hold endpoint at fast (-0.003 ns), slew and capacitance on the angle tables' write data, fanout on 13 clock-tree buffers, clock-pin slew on 6 pins, 10 antenna nets, and the ck_core insertion delay (2.939 ns against 2.7). The figures in this file come from the runs named in each row, with the flow scripts of commit a208e65.
+**Status: not signed off.** The design of record is run r09 (runs/r09_sram_pins.rst): RTL frozen at commit 8b5de52, built by `make record` in a fresh clone from an empty build folder through synthesis, placement, clock tree, routing, the ECO stage, GDS, views and the whole sign-off run. The stages up to routing ran at commit f93f4f2 and the ECO stage onward at 999664a, which changes only flow/eco.tcl; make's stamps are by content, so the stages before it were not run again, and no flow input has changed since 999664a. The whole sign-off run (`signoff run signoff/bethel_doa.toml -j 12 --record`, figures in runs/signoff.csv) ended `SIGNOFF FAIL bethel_doa (not signed off): 25 passed; failed: clocks; open: slack, electrical`, with the kit's DRC (83 minutes) and LVS (13 of 13) passing. Open, each in signoff/pending with its figure: setup at slow on 2 endpoints (-0.065 ns), hold at fast on 2 scan inputs (-0.009 ns), slew on 6 SRAM data pins at slow, and clock-pin slew on 5 pins at typical; the clock-pin slew row had been taken out of the list before the run, since r08's six pins were fixed, so the run reports clocks as failed rather than open; the row is back in the list with r09's figure. The own checks (`make -k checks` in the same clone, alongside the sign-off run) all pass on r09, but for the LVS of the assembled array of four, which has no result (below). The figures in this file come from r09 unless a row names another run, with the flow scripts of commit 999664a.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core setup, slow corner, 5% OCV | slack >= 0 at 6.944 ns | -0.353 ns on 27 endpoints, all angle-table reads (typical and fast met) | sign-off slack, r08 |
-| hold, every corner | slack >= 0 | -0.003 ns on 1 endpoint at fast; shift-mode removal met | sign-off slack, r08 |
-| electrical rules | the kit's and the SRAMs' limits | 27 slew, 15 capacitance and 13 fanout pins over at slow | sign-off electrical, r08 |
-| clock-pin slew | <= 150 ps | 245.7 ps on 6 pins at typical | sign-off clocks, r08 |
-| ck_core insertion delay | <= 2.7 ns | 2.939 ns max, 2.611 mean at slow; 1.951 typical, 1.398 fast | flow/checks/clock_tree.py, r08 |
-| ck_core skew | <= 0.6 ns at every corner | 0.529 slow, 0.393 typical, 0.318 fast | flow/checks/clock_tree.py, r08 |
+| ck_core setup, slow corner, 5% OCV | slack >= 0 at 6.944 ns | -0.065 ns on 2 endpoints (QR rotator stage_xa[16][25], fit x_im[5][11]), 0.075 ns in all; typical and fast met | sign-off slack, r09 |
+| hold, every corner | slack >= 0 | -0.009 ns on 2 scan inputs (SCD of u_fit.table_a_data) at fast, func and shift | sign-off slack, r09 |
+| electrical rules | the kit's and the SRAMs' limits | slew on 6 SRAM data pins at slow (worst 0.837 ns against 0.595), 2 at typical, 1 at fast; capacitance and fanout met | sign-off electrical, r09 |
+| clock-pin slew | <= 150 ps | 290.8 ps on 5 pins at typical, behind one leaf buffer of the fit's factor-SRAM tree | sign-off clocks, r09 |
+| ck_core insertion delay | <= 2.7 ns | 2.563 ns max, 2.402 mean at slow; 1.688 typical, 1.240 fast | flow/checks/clock_tree.py, r09 |
+| ck_core skew | <= 0.6 ns at every corner | 0.536 slow, 0.379 typical, 0.332 fast | flow/checks/clock_tree.py, r09 |
 | snapshot rate | one per 256 cycles | 256 cycles | bench test=workload (bench_snapshot_cycles) |
 | report period | 1,024 cycles | 1,024 cycles | bench test=workload (bench_report_cycles) |
 | stream pass-through | <= 3 cycles, equal in every instance | 2 cycles at each of four instances | bench test=workload, tests/chain |
 | rotator pass | <= 20 cycles, registered ends included | 20 cycles | tests/rotator |
-| outline and utilization | 2 wide by 3 high, 54% | 1531.68 x 2298.24 um (0.6665), 54.23% | flow/checks/utilization.py, r08 |
-| signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, routing and grid checks pass | sign-off routing and grid, r08 |
-| antennas | the kit's ratios | 10 nets over | sign-off antenna, r08 |
-| static IR drop | <= 3% per rail, 2% in the macro | 0.09% on VDD from TopMetal2 crossings every 100 um | sign-off ir, r08 |
-| power on the workload | | 132.5 mW (typical, the bench's workload run) | sign-off power, r08 |
-| idle standard-cell power | <= 15% of full load | 6.37% (7.97 of 125.19 mW, typical) | flow/checks/idle_power.py, r08 |
-| Liberty models against flat timing | within 50 ps on every port path | 26.3 ps at slow, 19.4 typical, 17.1 fast | flow/checks/model_vs_flat.py, r08 |
-| west and east pins | identical offsets and layers | 107 pairs, 0 mismatches | flow/checks/abutment.py, r08 |
-| array of four | the kit's DRC and LVS | DRC on 120 um windows across the three seams: 0 violations (4,320 markers at the windows' cut edges set apart); LVS of the whole array: started, no result at this commit | flow/checks/array_decks.py, r08 |
-| scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | flow/checks/scan_shift.py, r08 |
-| no unknown control output after reset | | none unknown in 512 cycles | flow/checks/four_state.py, r08 |
+| outline and utilization | 2 wide by 3 high, 54% | 1531.68 x 2298.24 um (0.6665), 54.43% | flow/checks/utilization.py, r09 |
+| signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, routing and grid checks pass | sign-off routing and grid, r09 |
+| antennas | the kit's ratios | 0 nets over | sign-off antenna, r09 |
+| static IR drop | <= 3% per rail, 2% in the macro | 0.11% (1.35 mV) on VDD from TopMetal2 crossings every 100 um | sign-off ir, r09 |
+| power on the workload | | 136.3 mW (typical, the bench's workload run) | sign-off power, r09 |
+| idle standard-cell power | <= 15% of full load | 6.16% (7.95 of 129.02 mW, typical) | flow/checks/idle_power.py, r09 |
+| Liberty models against flat timing | within 50 ps on every port path | 30.0 ps at slow, 24.2 typical, 22.0 fast | flow/checks/model_vs_flat.py, r09 |
+| west and east pins | identical offsets and layers | 107 pairs, 0 mismatches | flow/checks/abutment.py, r09 |
+| array of four | the kit's DRC and LVS | DRC on 120 um windows across the three seams: 0 violations on r09 (4,290 markers at the windows' cut edges set apart) as on r08; LVS of the whole array: no result, stopped by the check's 4-hour limit on r08 (last logged step at 1 h 26 min), and not finished on r09 at this commit | flow/checks/array_decks.py, r08 and r09 |
+| scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | flow/checks/scan_shift.py, r09 |
+| no unknown control output after reset | | none unknown in 512 cycles | flow/checks/four_state.py, r09 |
 
-## Sign-off on r08
+## Sign-off on r09
 
 | group | checks that pass | checks that fail (each in signoff/pending) |
 |---|---|---|
-| function | lock, design, bench (11 items), coverage, mutants, gatesim | |
-| logic | size, structure, equiv, crossings; rtl's seven comparison items (one of 30,860 points rests on 20,000 random cycles) | rtl (stale pending row) |
-| timing | corners, parasitics, sdc, constrained, exceptions | slack, clocks, electrical |
-| layout | placement, grid, routing (0 router violations), macros, power, ir | antenna |
-| decks | drc (the kit's main and extra rules, 91 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
-| project | goals (snapshot 256 cycles, report 1,024, stream latency 2) | record (stale pending row; its 18 figures were written to runs/signoff.csv) |
+| function | design, bench (11 items), coverage, mutants, gatesim | |
+| logic | size, structure, equiv, crossings, rtl (7 of 7; one of 30,860 points rests on 20,000 random cycles) | |
+| timing | corners, parasitics, sdc, constrained, exceptions | slack, electrical (open), clocks (failed: its row was not in the list that the run read) |
+| layout | placement, grid, routing (0 router violations), macros, antenna, power, ir | |
+| decks | drc (the kit's main and extra rules, 83 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
+| project | goals (snapshot 256 cycles, report 1,024, stream latency 2) | |
 
-The whole run read the pending list as it stood when it began, which still held the rows of r04 for rtl and record. Their checks pass on r08, so the run reported those two rows as stale (`nothing fails under the pending row`); the rows are gone from signoff/pending.
+lock, frozen, rebuilt, levels, faults and record were not applicable to this run; record wrote its 18 figures to runs/signoff.csv. The run read the pending list of commit 1c5385a.
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names, so that the sign-off rtl comparison passes; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change; the own checks, each seen failing on its bad input (`make check-bad-inputs`, 0 unexpected results on r08's scripts); the Liberty views within 26.3 ps of flat timing; ck_core skew within 0.6 ns at every corner; the shift-mode reset removal; DRC and LVS of the macro, and the DRC of the array of four across its seams.
+Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, run by `make record` from a fresh clone; the own checks, each seen failing on its bad input (`make check-bad-inputs`, 0 unexpected results on the checks' scripts, which are unchanged since r08); ck_core insertion delay and skew at every corner; antennas; capacitance and fanout; the Liberty views within 30.0 ps of flat timing; the shift-mode reset removal; DRC and LVS of the macro, and the DRC of the array of four across its seams.
 
-Open, each with its figure in signoff/pending: setup on the angle tables' read registers, which placement leaves up to 1.3 ns of wire from the SRAM pins, and one hold endpoint; slew and capacitance on the tables' write data, driven by one buffer round both tables; fanout on 13 clock-tree buffers; clock-pin slew on 6 pins; 10 antenna nets; the ck_core insertion delay at slow; the LVS of the assembled array of four, which had no result at this commit. The next round places the table read registers in the register band and the fit channel in front of the pins, buffers each SRAM pin net at its pin, splits the tree buffers over fanout 8 and shortens the latest branches. `make signoff` has not been run end to end from a clean checkout: r08 was built by make from an empty build folder through routing, and its ECO stage was run by hand while the ECO's routing was being made to work (runs/r08_rtl_names.rst).
+Open, each with its figure in signoff/pending: setup on 2 endpoints and hold on 2 scan inputs; slew on 6 SRAM data pins, fed by hold delay cells and repair buffers over long wires (design review W11); clock-pin slew on 5 registers behind one leaf buffer (W12); the LVS of the assembled array of four, which the kit's deck did not finish in 4 hours on r08. These are small enough for a scripted ECO on the routed database: resize the two setup paths, hold buffers on the two scan inputs, repair the six SRAM data nets to the pins' own limit after hold repair, and split the one leaf buffer.
 
 ## Repository
 
