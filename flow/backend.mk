@@ -40,3 +40,11 @@ route: $(BACKEND_OUT)/route.odb
 eco: $(BACKEND_OUT)/final.odb
 final: $(BACKEND_OUT)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib)
+
+# closing ECO on a copy of the database of record, outside the chain until its result is signed off
+FIX_OUT = $(BACKEND_OUT)/fix
+.PHONY: eco-fix
+eco-fix: $(BACKEND_OUT)/final.odb
+	mkdir -p $(FIX_OUT) && cp $(BACKEND_OUT)/final.odb $(BACKEND_OUT)/final.spef $(FIX_OUT)/
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(FIX_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS) \
+	  -log $(FIX_OUT)/fix.log flow/eco_fix.tcl

@@ -37,7 +37,7 @@ r09 is the database of record. The RTL is unchanged (8b5de52) and synthesis give
 How it ran
 ----------
 
-`make record` ran in a fresh clone of commit f93f4f2 with build/ linked to an empty folder: synthesis at 19:55, placement, the tree, global and detailed routing, fill and extraction by 21:09 on 8 threads. The ECO stage's first attempt was stopped after the clock check on route.odb showed a leaf 3.64 ns late (below); the clone was updated to commit 999664a, which changes only flow/eco.tcl, and `make record` again ran from the ECO stage on, since every earlier stage's inputs were unchanged by content. The ECO stage and its routing took 56 minutes, GDS and views 7, and the sign-off command started at 22:32 with the pending list of commit 1c5385a. The own checks ran alongside it with `make -k checks` in the same clone (work folder apart), since the make target runs them only after the sign-off command and the LVS of the array of four alone takes hours.
+`make record` ran in a fresh clone of commit f93f4f2 with build/ linked to an empty folder: synthesis at 19:55, placement, the tree, global and detailed routing, fill and extraction by 21:09 on 8 threads. The ECO stage's first attempt was stopped after the clock check on route.odb showed a leaf 3.64 ns late (below); the clone was updated to commit 999664a, which changes only flow/eco.tcl, and `make record` again ran from the ECO stage on, since every earlier stage's inputs were unchanged by content. The ECO stage and its routing took 56 minutes, GDS and views 7, and the sign-off command started at 22:32 with the pending list of commit 1c5385a. The own checks ran alongside it with `make -k checks` in the same clone (work folder apart), since the make target runs them only after the sign-off command and the LVS of the array of four alone takes hours. After the sign-off command, `make record` ran the checks itself as well: clock tree, utilization, idle power, four-state, scan shift and abutment passed again, and it was stopped in the array check at landing. lock was not applicable in the clone, which has no locked limits beside it; `signoff run signoff/bethel_doa.toml --only lock` in the working repository passes (2 of 2).
 
 Placement to routing
 --------------------

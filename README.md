@@ -43,7 +43,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | decks | drc (the kit's main and extra rules, 83 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
 | project | goals (snapshot 256 cycles, report 1,024, stream latency 2) | |
 
-lock, frozen, rebuilt, levels, faults and record were not applicable to this run; record wrote its 18 figures to runs/signoff.csv. The run read the pending list of commit 1c5385a.
+lock, frozen, rebuilt, levels, faults and record were not applicable to this run; lock because the clone had no locked limits beside it to compare with, and `signoff run signoff/bethel_doa.toml --only lock` in the working repository passes it (2 of 2) with the committed limits. record wrote its 18 figures to runs/signoff.csv. The run read the pending list of commit 1c5385a.
 
 ## Closed and open
 
@@ -80,6 +80,7 @@ Every stage writes to build/bethel_doa and runs again only when the content of i
 | `make place` | synthesis through OpenROAD-flow-scripts, then floorplan, macros, pins, scan, grid and placement on the project's own scripts |
 | `make cts route` | clock tree with its repair, then global route with repair, antenna diodes, detailed route, fill and extraction (route.odb) |
 | `make eco` | the ECO stage on the routed database: clock balancing, repair on extracted parasitics, routing again; writes final.odb, the database of record |
+| `make eco-fix` | the closing ECO (flow/eco_fix.tcl) on a copy of final.odb in build/bethel_doa/fix: buffers at six SRAM data pins, a second buffer for one clock leaf, setup and hold repair, routing again; not part of `make signoff` until its result is signed off |
 | `make final views` | GDS, and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
 | `make signoff` | every stage to GDS, then the full sign-off run and every own check |
 | `make record` | the same, with the sign-off figures written to runs/signoff.csv |
