@@ -199,3 +199,7 @@ The following were found while the design was built and tested. They are not fix
      - A leaf buffer of the fit's factor-SRAM gated tree (clkbuf_4_2__f_clock_gated_2_out_regs) drives seven registers over 0.27 pF of wire; in r09 its displaced pad left the tree (W10), and nothing sizes or splits leaf buffers after that.
      - Clock-pin slew of 290.8 ps at typical on five of its registers against 150 ps (sign-off clocks in r09).
      - sign-off clocks
+   * - W13
+     - The flow extracts with the kit's nominal rules and times both corners on one SPEF, while sign-off takes capacitance times 1.12 at slow and 0.88 at fast. The flow's setup at slow reads optimistic on wire-heavy paths: r09's ECO stage ended at +0.111 ns and sign-off read -0.065 ns on the same endpoint.
+     - Setup misses that the flow's own repair does not see, even with a 0.1 ns margin. The next round extracts each corner with sign-off's scaling.
+     - sign-off slack
