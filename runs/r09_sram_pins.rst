@@ -146,3 +146,13 @@ Power on the bench's workload is 136.3 mW at typical (r08: 132.5), 69.3 mW of it
 The project's own checks on r09 (`make -k checks` in the same clone, with its own work folder, alongside the sign-off run): clock tree as above; utilization 54.43%; idle power 6.16% of full load (7.95 of 129.02 mW); four-state (no control output unknown in 512 cycles) and scan shift (7 x 1,327 and 277 flops) pass; abutment 107 pairs, 0 mismatches; Liberty models within 30.0, 24.2 and 22.0 ps of flat timing (largest on scan_in[7] and scan_out[7], timed by ck_ring); the DRC of the array of four on windows across the seams, 0 violations (4,290 markers at the windows' cut edges set apart). The LVS of the whole array started on r09's GDS after the seam DRC and had not finished when this record was written. On r08's GDS it ran from 19:50 and was stopped by the check's 4-hour limit (`FAIL cannot run: python3 timed out after 14400 s`); its log's last line is the RF MOS model mapping at 21:16, and nothing more was logged in the remaining 2.5 hours.
 
 What is left calls for a scripted ECO on the routed database rather than another full run: the two setup paths, hold buffers on the two scan inputs, buffers at the six SRAM data pins after hold repair, and a second buffer for the leaf whose registers see 290.8 ps.
+
+Closing ECO, first try (not signed off, not adopted)
+----------------------------------------------------
+
+`flow/eco_fix.tcl` ran on a copy of r09's final database (the make target eco-fix): six buffers at the SRAM data pins that missed their slew limit, a twin beside clkbuf_4_2__f_clock_gated_2_out_regs for its four farthest registers, setup repair to a 0.2 ns margin with the tree dont_touch (it only swapped pins on 6 cells, 0.111 to 0.144 ns), hold repair to 0.08 ns (92 buffers), then routing of every net on its guides with two antenna rounds (4 nets, then 0). The flow's own figures::
+
+    fix_before: setup slow 0.111 ns (total 0.000), hold fast -0.011 ns (total -0.019), 98165 cells, 1490056 um2
+    final: setup slow 0.062 ns (total 0.000), hold fast 0.028 ns (total 0.000), 98274 cells, 1491745 um2
+
+The flow's report has no slew miss left (three fanout figures of 10 count antenna diodes, which sign-off counts as capacitance only). Routing every net again cost 0.05 ns of setup at the flow's figures, and with the gap to sign-off's extraction on wire-heavy paths (design review W13, about 0.18 ns in r09) its setup would still miss, so the result was not put through sign-off in this session and r09 stays the database of record. eco_fix.tcl repeats the ECO stage's legalization block, and sram_pins.tcl the clock_buffer pattern of clock_balance.tcl; they are to be shared when eco.tcl next changes, since changing it now would run the record's ECO stage again.

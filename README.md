@@ -49,7 +49,7 @@ lock, frozen, rebuilt, levels, faults and record were not applicable to this run
 
 Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, run by `make record` from a fresh clone; the own checks, each seen failing on its bad input (`make check-bad-inputs`, 0 unexpected results on the checks' scripts, which are unchanged since r08); ck_core insertion delay and skew at every corner; antennas; capacitance and fanout; the Liberty views within 30.0 ps of flat timing; the shift-mode reset removal; DRC and LVS of the macro, and the DRC of the array of four across its seams.
 
-Open, each with its figure in signoff/pending: setup on 2 endpoints and hold on 2 scan inputs; slew on 6 SRAM data pins, fed by hold delay cells and repair buffers over long wires (design review W11); clock-pin slew on 5 registers behind one leaf buffer (W12); the LVS of the assembled array of four, which the kit's deck did not finish in 4 hours on r08. These are small enough for a scripted ECO on the routed database: resize the two setup paths, hold buffers on the two scan inputs, repair the six SRAM data nets to the pins' own limit after hold repair, and split the one leaf buffer.
+Open, each with its figure in signoff/pending: setup on 2 endpoints and hold on 2 scan inputs; slew on 6 SRAM data pins, fed by hold delay cells and repair buffers over long wires (design review W11); clock-pin slew on 5 registers behind one leaf buffer (W12); the LVS of the assembled array of four, which the kit's deck did not finish in 4 hours on r08. These are small enough for a scripted ECO on the routed database. A first one (flow/eco_fix.tcl, `make eco-fix`) buffers the six SRAM data pins, gives the leaf a twin and repairs hold to 0.08 ns; by the flow's own figures it leaves no slew miss and hold at +0.028 ns, but its setup (+0.062 ns) does not cover the flow's gap to sign-off's extraction at slow (design review W13), so it was not signed off and is not adopted (runs/r09_sram_pins.rst). The next round extracts each corner with sign-off's scaling and repairs setup on that.
 
 ## Repository
 
