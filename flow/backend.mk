@@ -16,35 +16,38 @@ $(STAMPS)/route.md5: $(BACKEND_OUT)/cts.odb $(BACKEND_TCL)/route.tcl $(BACKEND_T
 $(BACKEND_OUT)/route.odb: $(STAMPS)/route.md5
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/route.log flow/route.tcl
 
-# repair on extracted parasitics, routed again: the database of record
+# repair on extracted parasitics, routed again
 $(STAMPS)/final.md5: $(BACKEND_OUT)/route.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/eco_route.tcl \
   $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl $(BACKEND_TCL)/load.tcl $(FLOW_SDC)
 $(BACKEND_OUT)/final.odb: $(STAMPS)/final.md5
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/eco.log flow/eco.tcl
 
+# closing ECO on each corner's parasitics, in a folder of its own: its final.odb is the database of record
+CLOSING_OUT = $(BACKEND_OUT)/closing
+$(STAMPS)/closing.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/closing.tcl $(BACKEND_TCL)/extract.tcl \
+  $(BACKEND_TCL)/eco_route.tcl $(BACKEND_TCL)/sram_pins.tcl $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl \
+  $(BACKEND_TCL)/load.tcl $(FLOW_SDC)
+$(CLOSING_OUT)/final.odb: $(STAMPS)/closing.md5
+	mkdir -p $(CLOSING_OUT) && cp $(BACKEND_OUT)/final.odb $(CLOSING_OUT)/eco.odb
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(CLOSING_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS) \
+	  -log $(CLOSING_OUT)/closing.log flow/closing.tcl
+
 # layout with the cells' and SRAMs' own GDS
-$(STAMPS)/gds.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/stream.py
-$(BACKEND_OUT)/final.gds: $(STAMPS)/gds.md5
-	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) klayout -zz -r flow/stream.py > $(BACKEND_OUT)/stream.log 2>&1
+$(STAMPS)/gds.md5: $(CLOSING_OUT)/final.odb $(BACKEND_TCL)/stream.py
+$(CLOSING_OUT)/final.gds: $(STAMPS)/gds.md5
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(CLOSING_OUT) klayout -zz -r flow/stream.py > $(CLOSING_OUT)/stream.log 2>&1
 
 # views, one session a corner
 VIEW_CORNERS = slow typical fast
-$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(FLOW_SDC)
-$(BACKEND_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
-	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
-	  -threads $(BACKEND_THREADS) -log $(BACKEND_OUT)/views_$*.log flow/views.tcl
+$(STAMPS)/views.md5: $(CLOSING_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC)
+$(CLOSING_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(CLOSING_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
+	  -threads $(BACKEND_THREADS) -log $(CLOSING_OUT)/views_$*.log flow/views.tcl
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco closing final views
 cts: $(BACKEND_OUT)/cts.odb
 route: $(BACKEND_OUT)/route.odb
 eco: $(BACKEND_OUT)/final.odb
-final: $(BACKEND_OUT)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib)
-
-# closing ECO on a copy of the database of record, outside the chain until its result is signed off
-FIX_OUT = $(BACKEND_OUT)/fix
-.PHONY: eco-fix
-eco-fix: $(BACKEND_OUT)/final.odb
-	mkdir -p $(FIX_OUT) && cp $(BACKEND_OUT)/final.odb $(BACKEND_OUT)/final.spef $(FIX_OUT)/
-	cd $(BACKEND_ROOT) && FLOW_OUT=$(FIX_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS) \
-	  -log $(FIX_OUT)/fix.log flow/eco_fix.tcl
+closing: $(CLOSING_OUT)/final.odb
+final: $(CLOSING_OUT)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(CLOSING_OUT)/views/bethel_doa_$(corner).lib)

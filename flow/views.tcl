@@ -21,10 +21,11 @@ foreach macro $sram_macros {
 }
 read_db $flow_out/final.odb
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/bethel_doa_$corner.spef
+# parasitics of the corner
+source flow/extract.tcl
+extract_nominal $views/bethel_doa_nominal_$corner.spef
+scale_spef $views/bethel_doa_nominal_$corner.spef $views/bethel_doa_$corner.spef $corner
+file delete $views/bethel_doa_nominal_$corner.spef
 
 # constraints
 set ::clock_tree_built 1

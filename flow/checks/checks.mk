@@ -4,13 +4,15 @@ CHECKS = flow/checks
 CHECKS_PYTHON ?= python3
 
 # inputs, by stage of the flow
-CHECK_ODB ?= $(FLOW_OUT)/final.odb
-CHECK_SPEF ?= $(foreach corner,slow typical fast,$(corner)=$(FLOW_OUT)/views/bethel_doa_$(corner).spef)
+# the closing stage's folder holds the database of record and its views
+RECORD_OUT ?= $(FLOW_OUT)/closing
+CHECK_ODB ?= $(RECORD_OUT)/final.odb
+CHECK_SPEF ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_$(corner).spef)
 CHECK_NETLIST ?= $(CHECK_ODB)
 CHECK_CHAINS ?= $(FLOW_OUT)/chains.txt
-CHECK_LEF ?= $(FLOW_OUT)/views/bethel_doa.lef
-CHECK_GDS ?= $(FLOW_OUT)/final.gds
-CHECK_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(FLOW_OUT)/views/bethel_doa_$(corner).lib)
+CHECK_LEF ?= $(RECORD_OUT)/views/bethel_doa.lef
+CHECK_GDS ?= $(RECORD_OUT)/final.gds
+CHECK_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_$(corner).lib)
 CHECK_SPEF_ARGS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
 .PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
