@@ -38,6 +38,8 @@ place_case tests/cases/clock_tree/slow_tree.v slow_tree "0 0 60 90" "$work/slow_
 place_case tests/cases/utilization/square_die.v square_die "0 0 100 100" "$work/square_die.odb"
 ${PYTHON_EXE:-python3} tests/checks/make_test_gds.py tests/cases/array_decks/offset_pin.txt "$work/offset_pin.gds" "$work/offset_pin.cdl" \
   || { echo "cannot build the test layout"; exit 2; }
+${PYTHON_EXE:-python3} tests/checks/make_lvs_gds.py tests/cases/array_decks/buffer_row.txt "$work/buffer_row.gds" \
+  || { echo "cannot build the test layout"; exit 2; }
 
 expect clock_tree "insertion delay" \
   python3 flow/checks/clock_tree.py "$work/slow_tree.odb" --sdc tests/cases/clock_tree/slow_tree.sdc
@@ -53,10 +55,18 @@ expect scan_shift "chain 5" \
 expect abutment "strm_in_data\[0\] y" \
   python3 flow/checks/abutment.py tests/cases/abutment/shifted_pins.lef
 expect array_decks "DRC M3.b" \
-  ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/offset_pin.gds" --cell test_block --cdl "$work/offset_pin.cdl" --no-density
+  ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/offset_pin.gds" --cell test_block --cdl "$work/offset_pin.cdl" --no-density \
+    --lvs klayout
 expect array_decks "DRC M3.b" \
   ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/offset_pin.gds" --cell test_block --cdl "$work/offset_pin.cdl" \
     --seams 8 --only drc
+# one site (0.48 um) beyond the block's width, so the instances no longer touch
+expect array_decks "LVS: Netlists do not match" \
+  ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/buffer_row.gds" --cell test_row --cdl tests/cases/array_decks/buffer_row.cdl \
+    --pitch 12.96 --only lvs
+expect array_decks "LVS: Netlists do not match" \
+  ${PYTHON_EXE:-python3} flow/checks/array_decks.py "$work/buffer_row.gds" --cell test_row \
+    --cdl tests/cases/array_decks/buffer_row_swapped.cdl --only lvs
 expect model_vs_flat "q setup slack" \
   python3 flow/checks/model_vs_flat.py tests/cases/clock_tree/slow_tree.v --top slow_tree --sdc tests/cases/model_vs_flat/slow_tree.sdc \
     --models tests/cases/model_vs_flat/slow_tree_early_output.lib
