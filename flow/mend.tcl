@@ -1,0 +1,143 @@
+# setup misses after routing, mended on the routed database
+# Routing every net again in the closing stage moves setup by up to 0.1 ns (r10: the QR rotator's
+# stage_xa[16][25] from 0.00 to -0.10 ns), and repair before it reads changed nets without their
+# wires. This stage reads the closing stage's database and its corner SPEF files, so that no
+# extraction runs before routing (extraction drops the router's patches, and the router then stops on
+# non-orthogonal wires, DRT-1010). A miss whose D pin sees a slow edge gets a buf_4 beside its driver
+# for that pin, and only the nets touched are routed again.
+source flow/load.tcl
+source flow/figures.tcl
+source flow/extract.tcl
+read_stage closed
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+source flow/sram_pins.tcl
+source flow/clock_balance.tcl
+read_spef -corner slow $flow_out/closed_slow.spef
+read_spef -corner fast $flow_out/closed_fast.spef
+report_figures mend_before
+
+# detailed route with retries
+# a pin beside a new cell can lose its access points (DRT-1231) while its net keeps its old wires, so
+# the nets of the pins that the router names lose their wires and the route runs again
+proc clear_access {text} {
+  set cleared 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+proc route_with_retries {} {
+  global flow_out
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $flow_out/mend_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set cleared [clear_access $output]
+    if {$attempt == 3 || $cleared == 0} {
+      error $message
+    }
+    puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
+  }
+}
+
+# misses with a slow edge at the D pin
+set endpoint_slew 0.25
+set wired {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  set slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  set slack [get_property $path slack]
+  if {$iterm eq "NULL" || $slew <= $endpoint_slew || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+    puts "mend: [get_full_name $pin] misses by [format %.3f $slack] ns, slew [format %.3f $slew] ns, left"
+    continue
+  }
+  lappend wired [list $iterm [[$iterm getNet] getFirstOutput] [get_full_name $pin] $slack $slew]
+}
+puts "mend: [llength $wired] endpoints to buffer"
+
+if {[llength $wired] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach entry $wired {
+    lassign $entry iterm driver name slack slew
+    set net [$iterm getNet]
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [sram_buffer mend_wire_[incr index] $net [list $iterm] [microns $x] [microns $y] sg13g2_buf_4]
+    lappend touched $net [[$buffer findITerm X] getNet]
+    puts "mend: $name misses by [format %.3f $slack] ns with slew [format %.3f $slew] ns, mend_wire_$index beside [[$driver getInst] getName]"
+  }
+
+  # legalization of the new buffers only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match mend_wire_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # routing of the touched nets
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $flow_out/mend_congestion.rpt
+  route_with_retries
+
+  # antennas on the new wires, diodes for up to two rounds
+  for {set round 1} {1} {incr round} {
+    set violations [check_antennas -report_file $flow_out/mend_antenna_$round.rpt]
+    if {![string is integer -strict $violations]} {
+      error "check_antennas gave no count: $violations"
+    }
+    puts "mend: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    if {$round > 2} {
+      error "mend: $violations nets over the antenna ratio after two rounds of diodes"
+    }
+    repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
+    route_with_retries
+  }
+  if {[report_unrouted] > 0} {
+    write_stage mend_open
+    error "open nets after the mend route"
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+
+write_stage final
+write_def $flow_out/final.def
+write_sdc -no_timestamp $flow_out/final.sdc
+
+# figures on each corner's parasitics
+extract_corners final
+report_figures mend
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/mend_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/mend_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/mend_electrical.rpt

@@ -67,11 +67,11 @@ Open, each with its figure in signoff/pending: setup on 2 endpoints and hold on 
 
 ## Tools
 
-The project needs OpenROAD, OpenROAD-flow-scripts (FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, the IHP SG13G2 kit (PDK_ROOT) and the machine's `signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+The project needs OpenROAD, OpenROAD-flow-scripts (FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Magic and netgen (the array LVS), Python 3 with NumPy, the IHP SG13G2 kit (PDK_ROOT) and the machine's `signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 ## Commands
 
-Every stage writes to build/bethel_doa and runs again only when the content of its inputs changes (checksum stamps in build/bethel_doa/stamps). Thread counts are fixed (8 for the flow), so that a stage repeats exactly.
+Every stage writes to build/bethel_doa (the closing and mend stages to folders of their own, GDS and views to build/bethel_doa/mend) and runs again only when the content of its inputs changes (checksum stamps in build/bethel_doa/stamps). Thread counts are fixed (8 for the flow), so that a stage repeats exactly.
 
 | command | what it does |
 |---|---|
@@ -79,8 +79,9 @@ Every stage writes to build/bethel_doa and runs again only when the content of i
 | `make unit` | unit benches (rotator, QR update, front, fit, ring) |
 | `make place` | synthesis through OpenROAD-flow-scripts, then floorplan, macros, pins, scan, grid and placement on the project's own scripts |
 | `make cts route` | clock tree with its repair, then global route with repair, antenna diodes, detailed route, fill and extraction (route.odb) |
-| `make eco` | the ECO stage on the routed database: clock balancing, repair on extracted parasitics, routing again; writes final.odb, the database of record |
-| `make eco-fix` | the closing ECO (flow/eco_fix.tcl) on a copy of final.odb in build/bethel_doa/fix: buffers at six SRAM data pins, a second buffer for one clock leaf, setup and hold repair, routing again; not part of `make signoff` until its result is signed off |
+| `make eco` | the ECO stage on the routed database: clock balancing, repair on extracted parasitics, routing again (final.odb) |
+| `make closing` | the closing stage in build/bethel_doa/closing: each corner extracted as sign-off reads it, buffers at SRAM inputs near their slew limit, a twin for each clock leaf with a slow clock pin, setup and hold repair, routing again |
+| `make mend` | the mend stage in build/bethel_doa/mend: a buffer for each setup miss left after routing whose D pin sees a slow edge, routing of the touched nets only; its final.odb is the database of record |
 | `make final views` | GDS, and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
 | `make signoff` | every stage to GDS, then the full sign-off run and every own check |
 | `make record` | the same, with the sign-off figures written to runs/signoff.csv |
