@@ -53,6 +53,54 @@ proc route_with_retries {} {
   }
 }
 
+# trunk nets kept whole
+# The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
+# pieces apart (r10: clock_gated_0_out and clock_west_5_0_out, found open by sign-off's extraction).
+# Each such net whose wire changed loses it and is routed again from its guides, as the closing
+# stage routes every net, until no trunk net changes.
+proc wire_state {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire getLength] [$wire count]]
+}
+proc route_keeping_trunks {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set trunks [$net getName] [wire_state $net]
+    }
+  }
+  route_with_retries
+  for {set round 1} {1} {incr round} {
+    set changed {}
+    dict for {name state} $trunks {
+      set net [[ord::get_db_block] findNet $name]
+      if {[wire_state $net] ne $state} {
+        lappend changed $net
+      }
+    }
+    puts "mend: trunk check $round, [llength $changed] trunk nets changed"
+    if {[llength $changed] == 0} {
+      return
+    }
+    if {$round > 3} {
+      error "mend: trunk nets still changed after three routes"
+    }
+    foreach net $changed {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    # a trunk routed whole from its guides stands, and the other trunks are checked again
+    route_with_retries
+    foreach net $changed {
+      dict set trunks [$net getName] [wire_state $net]
+    }
+  }
+}
+
 # misses with a slow edge at the D pin
 set endpoint_slew 0.25
 set wired {}
@@ -69,10 +117,32 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
 }
 puts "mend: [llength $wired] endpoints to buffer"
 
-if {[llength $wired] > 0} {
+# weak clock drivers
+# A closing-stage twin shares its leaf's input net, and where a buf_2 pad drives that net it carries
+# two buf_16 inputs (r10: clock_leaf_pad_2426 at 0.744 ns, its leaf's six registers 0.6 ns after the
+# rest). A tree buffer under buf_8 whose output edge is over 0.3 ns at slow becomes a buf_8.
+set clock_slew 0.3
+set weak {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_|clkbuf_|closing_leaf_)} [$inst getName]]
+      || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/X] slew_max]
+  if {$slew > $clock_slew} {
+    lappend weak $inst
+    puts "mend: [$inst getName] ([[$inst getMaster] getName]) at [format %.3f $slew] ns becomes a buf_8"
+  }
+}
+
+if {[llength $wired] > 0 || [llength $weak] > 0} {
   remove_fillers
   global_route -start_incremental
   set touched {}
+  foreach inst $weak {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+  }
   set index 0
   foreach entry $wired {
     lassign $entry iterm driver name slack slew
@@ -83,10 +153,10 @@ if {[llength $wired] > 0} {
     puts "mend: $name misses by [format %.3f $slack] ns with slew [format %.3f $slew] ns, mend_wire_$index beside [[$driver getInst] getName]"
   }
 
-  # legalization of the new buffers only
+  # legalization of the new and resized buffers only
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match mend_wire_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match mend_wire_* [$inst getName]] && $inst ni $weak} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -104,7 +174,7 @@ if {[llength $wired] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $flow_out/mend_congestion.rpt
-  route_with_retries
+  route_keeping_trunks
 
   # antennas on the new wires, diodes for up to two rounds
   for {set round 1} {1} {incr round} {
@@ -120,7 +190,7 @@ if {[llength $wired] > 0} {
       error "mend: $violations nets over the antenna ratio after two rounds of diodes"
     }
     repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
-    route_with_retries
+    route_keeping_trunks
   }
   if {[report_unrouted] > 0} {
     write_stage mend_open
