@@ -53,52 +53,22 @@ proc route_with_retries {} {
   }
 }
 
-# trunk nets kept whole
+# trunk nets routed whole
 # The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
-# pieces apart (r10: clock_gated_0_out and clock_west_5_0_out, found open by sign-off's extraction).
-# Each such net whose wire changed loses it and is routed again from its guides, as the closing
-# stage routes every net, until no trunk net changes.
-proc wire_state {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  return [list [$wire getLength] [$wire count]]
-}
-proc route_keeping_trunks {} {
-  set trunks {}
+# pieces apart (r10: clock_gated_0_out and clock_west_5_0_out, found open by sign-off's extraction);
+# routing them again until their wires stopped changing did not converge (33 trunk nets changed in
+# each of two rounds). Every route of this stage therefore starts with all trunk nets without wires,
+# so that they are routed whole from their guides, as the closing stage routes every net.
+proc route_with_trunks {} {
+  set trunks 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set trunks [$net getName] [wire_state $net]
+      odb::dbWire_destroy [$net getWire]
+      incr trunks
     }
   }
+  puts "mend: $trunks trunk nets to route whole"
   route_with_retries
-  for {set round 1} {1} {incr round} {
-    set changed {}
-    dict for {name state} $trunks {
-      set net [[ord::get_db_block] findNet $name]
-      if {[wire_state $net] ne $state} {
-        lappend changed $net
-      }
-    }
-    puts "mend: trunk check $round, [llength $changed] trunk nets changed"
-    if {[llength $changed] == 0} {
-      return
-    }
-    if {$round > 3} {
-      error "mend: trunk nets still changed after three routes"
-    }
-    foreach net $changed {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    # a trunk routed whole from its guides stands, and the other trunks are checked again
-    route_with_retries
-    foreach net $changed {
-      dict set trunks [$net getName] [wire_state $net]
-    }
-  }
 }
 
 # misses with a slow edge at the D pin
@@ -174,7 +144,7 @@ if {[llength $wired] > 0 || [llength $weak] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $flow_out/mend_congestion.rpt
-  route_keeping_trunks
+  route_with_trunks
 
   # antennas on the new wires, diodes for up to two rounds
   for {set round 1} {1} {incr round} {
@@ -190,7 +160,7 @@ if {[llength $wired] > 0 || [llength $weak] > 0} {
       error "mend: $violations nets over the antenna ratio after two rounds of diodes"
     }
     repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
-    route_keeping_trunks
+    route_with_trunks
   }
   if {[report_unrouted] > 0} {
     write_stage mend_open
