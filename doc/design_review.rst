@@ -51,7 +51,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - SRAMs flush with the west and east edges put 132 Metal3 word lines of one instance onto those of its neighbour.
      - serious
      - Every SRAM stays at least 20 um inside the west and east edges.
-     - flow/check_floorplan.py for the keep-out, and flow/checks/array_decks.py: the kit's DRC on windows of 120 um across the three seams of the assembled array of four (the whole array did not finish in two hours), and the kit's LVS on the whole array
+     - flow/check_floorplan.py for the keep-out, and flow/checks/array_decks.py: the kit's DRC on windows of 120 um across the three seams of the assembled array of four (the whole array did not finish in two hours), and the kit's LVS on the whole array by Magic extraction and a netgen comparison with the macro kept whole (matches uniquely on r09 in 16 minutes; the kit's KLayout deck did not end in 4 hours)
    * - R9
      - With both angle tables facing north, the lower one's 204 pins faced the upper one's back, and read wires of about 700 um broke the 64 fF limit of A_DOUT.
      - serious
@@ -193,13 +193,21 @@ The following were found while the design was built and tested. They are not fix
      - flow/checks/clock_tree.py, and the ECO log's list of displaced pads
    * - W11
      - Hold repair puts delay cells (sg13g2_dlygate4sd3_1) where the hold margin is needed, which can be far from the pin they feed, and the ECO stage's repair_design works to 0.75 ns, above the SRAM data pins' own limit of 0.595 ns at slow. In r09 three of the fit's factor SRAM's A_DIN pins are fed by such delay cells, and one more of them and two of the QR factor SRAM's by repair buffers over long wires; the ECO's own report still listed A_DIN[13] at 0.75 ns against 0.60.
-     - Slew misses on six SRAM data pins at slow (signoff/pending, electrical). The next round repairs those nets to the pins' own limit after hold repair.
-     - sign-off electrical
+     - Slew misses on six SRAM data pins at slow in r09. The closing stage gives every SRAM input over 0.5 ns at slow a buf_4 in its pin mouth (ten pins in r10), with each corner's own extraction.
+     - sign-off electrical (r10: 19 of 19)
    * - W12
-     - A leaf buffer of the fit's factor-SRAM gated tree (clkbuf_4_2__f_clock_gated_2_out_regs) drives seven registers over 0.27 pF of wire; in r09 its displaced pad left the tree (W10), and nothing sizes or splits leaf buffers after that.
-     - Clock-pin slew of 290.8 ps at typical on five of its registers against 150 ps (sign-off clocks in r09).
-     - sign-off clocks
+     - Two leaf buffers of the fit's factor-SRAM gated tree (clkbuf_4_2__f_clock_gated_2_out_regs and clkbuf_4_14__f_clock_gated_2_out_regs) each drive seven registers over long wires, and nothing sizes or splits leaf buffers after the tree stage. A twin on the leaf's input net doubles the load of the pad that drives it.
+     - Clock-pin slew of 290.8 ps at typical on five registers against 150 ps (sign-off clocks in r09). The closing stage gives each leaf with a clock pin over 0.15 ns at slow a twin for the farther half of its loads. In r10 one twin sat behind a buf_2 pad and made six registers 0.6 ns late, so the mend stage turns tree buffers with an edge over 0.3 ns at slow into buf_8.
+     - sign-off clocks, flow/checks/clock_tree.py
    * - W13
      - The flow extracts with the kit's nominal rules and times both corners on one SPEF, while sign-off takes capacitance times 1.12 at slow and 0.88 at fast. The flow's setup at slow reads optimistic on wire-heavy paths: r09's ECO stage ended at +0.111 ns and sign-off read -0.065 ns on the same endpoint.
-     - Setup misses that the flow's own repair does not see, even with a 0.1 ns margin. The next round extracts each corner with sign-off's scaling.
-     - sign-off slack
+     - Setup misses that the flow's own repair does not see, even with a 0.1 ns margin. flow/extract.tcl now extracts each corner as sign-off does, and on r09's database its figures equal sign-off's (-0.065484 ns setup, -0.008956 ns hold). The closing and mend stages and the views use it; the placement, tree, route and ECO stages still time on nominal parasitics, since changing them runs the whole back end again.
+     - sign-off slack, runs/r10_closing.rst
+   * - W14
+     - The closing stage routes every net again, which moves setup by up to 0.1 ns, and repair before it times changed nets without their wires (EST-0027). The mend stage that follows routes only the nets it touches, and the incremental router then reroutes parts of nearby nets: in r10 it left two trunk nets with the non-default rule in pieces, which the flow's unrouted-net count does not see.
+     - A setup miss of 0.1 ns after the closing stage, and two open clock nets after the first mend stage (sign-off routing and parasitics in r10). The mend stage now buffers misses whose D pin sees a slow edge, and routes again whole every trunk net whose wire changed.
+     - sign-off routing and parasitics, runs/r10_closing.rst
+   * - W15
+     - No supply shape of the macro reaches its west or east edge: the Metal1 rails stop 4.8 um short and the TopMetal1 straps run north to south. Only the chip's TopMetal2 joins the supplies of abutted instances.
+     - The array LVS cannot join the supplies by abutment, so it places VDD and VSS labels at the array's top over each instance's own labels and compares with one VDD and one VSS. The seams' signal pins are compared as drawn (321 joins).
+     - flow/checks/array_decks.py

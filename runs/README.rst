@@ -117,7 +117,7 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 17 antenna nets
      - 95,062
      - 1,452,202
-   * - r09 ECO stage, whole sign-off run (database of record)
+   * - r09 ECO stage, whole sign-off run
      - 8b5de52
      - ECO, routed, extracted, GDS, views, sign-off
      - -0.065
@@ -127,5 +127,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets
      - 98,165
      - 1,490,056
+   * - r10 closing and mend stages, sign-off stopped after 23 minutes
+     - 8b5de52
+     - closing, mend, GDS, views, sign-off in part
+     - +0.005
+     - 0
+     - +0.046
+     - 0
+     - 0 (router), 0 antenna nets; 2 trunk nets open
+     - 98,210
+     - 1,490,702
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst.
