@@ -99,7 +99,7 @@ The ring controller addresses instance n with hop n+1 and all four instances wit
 Views
 -----
 
-flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/mend/views: the abstract LEF, the netlist, the SDC and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model written in a session of its own. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. On r09 the models agree with flat timing of the routed netlist within 30.0 ps at slow, 24.2 ps at typical and 22.0 ps at fast on every port path (flow/checks/model_vs_flat.py; r08: 26.3 ps at slow). The largest error is on ports timed by ck_ring (scan_in[7] and scan_out[7] on r09), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
+flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/mend/views: the abstract LEF, the netlist, the SDC and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model written in a session of its own. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. On r11 the models agree with flat timing of the routed netlist within 32.6 ps at slow, 24.0 ps at typical and 20.4 ps at fast on every port path (flow/checks/model_vs_flat.py; r09: 30.0 ps at slow). On r09 the largest error was on ports timed by ck_ring (scan_in[7] and scan_out[7]), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
 
 What the chip provides
 ----------------------

@@ -308,7 +308,7 @@ The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide 
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
-The synthesis of the database of record (r09, the same netlist as r08) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair at global route, ECO padding and hold buffers bring the standard cells to 1,490,056 um2, 1.193 times the synthesized area and just over the 1.18 allowed; r08 came to 1,483,169 um2 (1.188). The ECO stage's 2,889 clock pad buffers, repair and diodes account for 37,854 um2 of it. The utilization is then (407,678 + 1,490,056) / 3,486,598 = 54.4% (flow/checks/utilization.py, r09).
+The synthesis of the database of record (r11, the same netlist as r08 to r10) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair at global route, ECO padding, hold buffers and the closing and mend stages bring the standard cells to 1,490,711 um2, 1.194 times the synthesized area and just over the 1.18 allowed; r09 came to 1,490,056 um2 (1.193). The ECO stage's 2,889 clock pad buffers, repair and diodes account for 37,854 um2 of it, and the closing and mend stages for 655 um2. The utilization is then (407,678 + 1,490,711) / 3,486,598 = 54.4% (flow/checks/utilization.py, r11: 54.45%).
 
 Port budgets
 ------------
