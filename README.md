@@ -2,54 +2,60 @@
 
 Bethel-DOA is the direction-of-arrival tracker of the maritime satellite terminal, hardened as an arrayable macro in IHP SG13G2 at 144 MHz. It takes the 32-channel element stream on its west edge and repeats it on its east edge two cycles later, beamforms every snapshot into eight beams, folds each beamspace snapshot into an 8x8 triangular factor on a CORDIC rotator pipeline, refits a two-column signal subspace every 1,024 cycles and reports two 16-bit angles on a valid/ready port. A byte-wide register ring on its own 25 MHz clock carries configuration and table loads. Four instances abut west to east on the chip. The macro has one rotator pipeline (ROTATORS = 1, runs/r01_rotators.rst), about 71,600 synthesized logic cells and six SRAMs in a frozen outline of 1531.68 x 2298.24 um.
 
-![routed layout of r09: SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
+![routed layout of r11: SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: not signed off.** The design of record is run r09 (runs/r09_sram_pins.rst): RTL frozen at commit 8b5de52, built by `make record` in a fresh clone from an empty build folder through synthesis, placement, clock tree, routing, the ECO stage, GDS, views and the whole sign-off run. The stages up to routing ran at commit f93f4f2 and the ECO stage onward at 999664a, which changes only flow/eco.tcl; make's stamps are by content, so the stages before it were not run again, and no flow input has changed since 999664a. The whole sign-off run (`signoff run signoff/bethel_doa.toml -j 12 --record`, figures in runs/signoff.csv) ended `SIGNOFF FAIL bethel_doa (not signed off): 25 passed; failed: clocks; open: slack, electrical`, with the kit's DRC (83 minutes) and LVS (13 of 13) passing. Open, each in signoff/pending with its figure: setup at slow on 2 endpoints (-0.065 ns), hold at fast on 2 scan inputs (-0.009 ns), slew on 6 SRAM data pins at slow, and clock-pin slew on 5 pins at typical; the clock-pin slew row had been taken out of the list before the run, since r08's six pins were fixed, so the run reports clocks as failed rather than open; the row is back in the list with r09's figure. The own checks (`make -k checks` in the same clone, alongside the sign-off run) all pass on r09, but for the LVS of the assembled array of four, which has no result (below). The figures in this file come from r09 unless a row names another run, with the flow scripts of commit 999664a.
+**Status: signed off (SIGNOFF PASS).** The design of record is run r11 (runs/r11_mend.rst). Its RTL is frozen at commit 8b5de52. Synthesis, placement, clock tree, routing and the ECO stage ran at commits f93f4f2 and 999664a (run r09), the closing stage at 6d7f887 (run r10) and the mend stage, GDS, views and the whole sign-off run at 77519f1, all by `make record` in one fresh clone; make's stamps are by content, so each stage ran once for its inputs. The whole sign-off run (`signoff run signoff/bethel_doa.toml -j 12 --record`, figures in runs/signoff.csv) read the empty pending list of commit 9d17afa and ended `SIGNOFF PASS bethel_doa: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The own checks (`make -k checks` in the same clone, alongside the sign-off run) all pass on r11. The figures in this file come from r11 unless a row names another run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core setup, slow corner, 5% OCV | slack >= 0 at 6.944 ns | -0.065 ns on 2 endpoints (QR rotator stage_xa[16][25], fit x_im[5][11]), 0.075 ns in all; typical and fast met | sign-off slack, r09 |
-| hold, every corner | slack >= 0 | -0.009 ns on 2 scan inputs (SCD of u_fit.table_a_data) at fast, func and shift | sign-off slack, r09 |
-| electrical rules | the kit's and the SRAMs' limits | slew on 6 SRAM data pins at slow (worst 0.837 ns against 0.595), 2 at typical, 1 at fast; capacitance and fanout met | sign-off electrical, r09 |
-| clock-pin slew | <= 150 ps | 290.8 ps on 5 pins at typical, behind one leaf buffer of the fit's factor-SRAM tree | sign-off clocks, r09 |
-| ck_core insertion delay | <= 2.7 ns | 2.563 ns max, 2.402 mean at slow; 1.688 typical, 1.240 fast | flow/checks/clock_tree.py, r09 |
-| ck_core skew | <= 0.6 ns at every corner | 0.536 slow, 0.379 typical, 0.332 fast | flow/checks/clock_tree.py, r09 |
+| ck_core setup, slow corner, 5% OCV | slack >= 0 at 6.944 ns | +0.0047 ns worst (u_fit.u_mac.loop_re[43]); typical and fast met by over 1.8 ns | sign-off slack, r11 |
+| hold, every corner | slack >= 0 | +0.0447 ns worst, func and shift | sign-off slack, r11 |
+| electrical rules | the kit's and the SRAMs' limits | met at every corner (r09: slew on 6 SRAM data pins) | sign-off electrical, r11 |
+| clock-pin slew | <= 150 ps | met (r09: 290.8 ps on 5 pins) | sign-off clocks, r11 |
+| ck_core insertion delay | <= 2.7 ns | 2.625 ns max, 2.457 mean at slow; 1.693 typical, 1.182 fast | flow/checks/clock_tree.py, r11 |
+| ck_core skew | <= 0.6 ns at every corner | 0.556 slow, 0.378 typical, 0.286 fast | flow/checks/clock_tree.py, r11 |
 | snapshot rate | one per 256 cycles | 256 cycles | bench test=workload (bench_snapshot_cycles) |
 | report period | 1,024 cycles | 1,024 cycles | bench test=workload (bench_report_cycles) |
 | stream pass-through | <= 3 cycles, equal in every instance | 2 cycles at each of four instances | bench test=workload, tests/chain |
 | rotator pass | <= 20 cycles, registered ends included | 20 cycles | tests/rotator |
-| outline and utilization | 2 wide by 3 high, 54% | 1531.68 x 2298.24 um (0.6665), 54.43% | flow/checks/utilization.py, r09 |
-| signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, routing and grid checks pass | sign-off routing and grid, r09 |
-| antennas | the kit's ratios | 0 nets over | sign-off antenna, r09 |
-| static IR drop | <= 3% per rail, 2% in the macro | 0.11% (1.35 mV) on VDD from TopMetal2 crossings every 100 um | sign-off ir, r09 |
-| power on the workload | | 136.3 mW (typical, the bench's workload run) | sign-off power, r09 |
-| idle standard-cell power | <= 15% of full load | 6.16% (7.95 of 129.02 mW, typical) | flow/checks/idle_power.py, r09 |
-| Liberty models against flat timing | within 50 ps on every port path | 30.0 ps at slow, 24.2 typical, 22.0 fast | flow/checks/model_vs_flat.py, r09 |
-| west and east pins | identical offsets and layers | 107 pairs, 0 mismatches | flow/checks/abutment.py, r09 |
-| array of four | the kit's DRC and LVS | DRC on 120 um windows across the three seams: 0 violations on r09 (4,290 markers at the windows' cut edges set apart) as on r08; LVS of the whole array: no result, stopped by the check's 4-hour limit on r08 (last logged step at 1 h 26 min), and not finished on r09 at this commit | flow/checks/array_decks.py, r08 and r09 |
-| scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | flow/checks/scan_shift.py, r09 |
-| no unknown control output after reset | | none unknown in 512 cycles | flow/checks/four_state.py, r09 |
+| outline and utilization | 2 wide by 3 high, 54% | 1531.68 x 2298.24 um (0.6665), 54.45% | flow/checks/utilization.py, r11 |
+| signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, no open net; routing and grid checks pass | sign-off routing and grid, r11 |
+| antennas | the kit's ratios | 0 nets over | sign-off antenna, r11 |
+| static IR drop | <= 3% per rail, 2% in the macro | 0.11% (1.35 mV) on VDD from TopMetal2 crossings every 100 um | sign-off ir, r11 |
+| power on the workload | | 136.4 mW, 69.3 mW of it in the clock network (typical, the bench's workload run) | sign-off power, r11 |
+| idle standard-cell power | <= 15% of full load | 6.16% (7.95 of 129.09 mW, typical) | flow/checks/idle_power.py, r11 |
+| Liberty models against flat timing | within 50 ps on every port path | 32.6 ps at slow, 24.0 typical, 20.4 fast | flow/checks/model_vs_flat.py, r11 |
+| west and east pins | identical offsets and layers | 107 pairs, 0 mismatches | flow/checks/abutment.py, r11 |
+| array of four | the kit's DRC and LVS | DRC on 120 um windows across the three seams: 0 violations (4,284 markers at the windows' cut edges set apart); LVS of the whole array by Magic and netgen: circuits match uniquely (extraction 17 minutes, comparison 2), the macro compared once with its hierarchy kept and 321 seam joins | flow/checks/array_decks.py |
+| scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | flow/checks/scan_shift.py, r11 |
+| no unknown control output after reset | | none unknown in 512 cycles | flow/checks/four_state.py, r11 |
 
-## Sign-off on r09
+## Sign-off on r11
 
-| group | checks that pass | checks that fail (each in signoff/pending) |
+| group | checks that pass | checks that fail |
 |---|---|---|
 | function | design, bench (11 items), coverage, mutants, gatesim | |
-| logic | size, structure, equiv, crossings, rtl (7 of 7; one of 30,860 points rests on 20,000 random cycles) | |
-| timing | corners, parasitics, sdc, constrained, exceptions | slack, electrical (open), clocks (failed: its row was not in the list that the run read) |
-| layout | placement, grid, routing (0 router violations), macros, antenna, power, ir | |
-| decks | drc (the kit's main and extra rules, 83 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
+| logic | size, structure, equiv, crossings, rtl (7 of 7) | |
+| timing | corners, parasitics, slack (42 items, func and shift at three corners), clocks, electrical, sdc, constrained, exceptions | |
+| layout | placement, grid, routing (0 router violations, no open net), macros, antenna, power, ir | |
+| decks | drc (the kit's main and extra rules, 103 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
 | project | goals (snapshot 256 cycles, report 1,024, stream latency 2) | |
 
-lock, frozen, rebuilt, levels, faults and record were not applicable to this run; lock because the clone had no locked limits beside it to compare with, and `signoff run signoff/bethel_doa.toml --only lock` in the working repository passes it (2 of 2) with the committed limits. record wrote its 18 figures to runs/signoff.csv. The run read the pending list of commit 1c5385a.
+lock, frozen, rebuilt, levels, faults and record were not applicable to this run. lock was not applicable because the clone had no locked limits beside it, and `signoff run signoff/bethel_doa.toml --only lock` in the working repository passes it (2 of 2) with the committed limits. record wrote its figures to runs/signoff.csv. The run took 1 hour 44 minutes.
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, run by `make record` from a fresh clone; the own checks, each seen failing on its bad input (`make check-bad-inputs`, 0 unexpected results on the checks' scripts, which are unchanged since r08); ck_core insertion delay and skew at every corner; antennas; capacitance and fanout; the Liberty views within 30.0 ps of flat timing; the shift-mode reset removal; DRC and LVS of the macro, and the DRC of the array of four across its seams.
+Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, run by `make record` from a fresh clone; the closing and mend stages, which time each corner with sign-off's extraction (flow/extract.tcl); the own checks, each seen failing on its bad input (`make check-bad-inputs`), among them the kit's LVS of the assembled array of four, now by Magic extraction and a netgen comparison; and every check of the sign-off command on r11, with every own check passing on it (clock tree, utilization, idle power, four-state, scan shift, abutment, models, and the array's DRC and LVS).
 
-Open, each with its figure in signoff/pending: setup on 2 endpoints and hold on 2 scan inputs; slew on 6 SRAM data pins, fed by hold delay cells and repair buffers over long wires (design review W11); clock-pin slew on 5 registers behind one leaf buffer (W12); the LVS of the assembled array of four, which the kit's deck did not finish in 4 hours on r08. These are small enough for a scripted ECO on the routed database. A first one (flow/eco_fix.tcl, `make eco-fix`) buffers the six SRAM data pins, gives the leaf a twin and repairs hold to 0.08 ns; by the flow's own figures it leaves no slew miss and hold at +0.028 ns, but its setup (+0.062 ns) does not cover the flow's gap to sign-off's extraction at slow (design review W13), so it was not signed off and is not adopted (runs/r09_sram_pins.rst). The next round extracts each corner with sign-off's scaling and repairs setup on that.
+Open and known weaknesses:
+
+- Setup closes by 5 ps at slow (u_fit.u_mac.loop_re[43]) and hold by about 40 ps at fast, so any change to the layout needs the closing and mend stages again.
+- The placement, tree, route and ECO stages still repair on nominal parasitics (design review W13); only the closing stage, the mend stage and the views use each corner's own extraction. Moving the earlier stages to it runs the whole back end again.
+- flow/mend.tcl repeats the routing procedures of flow/eco_route.tcl, and the closing and mend stages the legalization block of flow/eco.tcl; flow/sram_pins.tcl repeats the buffer insertion of flow/clock_balance.tcl. They are to be shared when eco.tcl next changes, since changing it runs the ECO stage and everything after it again.
+- The array LVS joins the four instances' supplies by labels at the array's top, since no supply shape reaches the macro's west or east edge and only the chip's TopMetal2 joins them (design review W15).
+- The locked limits set cells = 62000, where the specification speaks of about 31,000 cells, and nothing fails under it.
 
 ## Repository
 
