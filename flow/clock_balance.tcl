@@ -2,21 +2,10 @@ proc um {value} { return [ord::microns_to_dbu $value] }
 proc microns {value} { return [ord::dbu_to_microns $value] }
 
 # clock buffers
-# made in the database, so that their names are exactly the ones given here; the output net takes
-# a suffix, since a net named like an instance makes SPEF nodes read as that instance's pins
+# one row above the given point
 proc clock_buffer {name net loads x y {cell sg13g2_buf_16}} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation [um [expr {round($x / 0.48) * 0.48}]] [um [expr {floor($y / 3.78) * 3.78 + 3.78}]]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
+  set output [[[place_buffer $name $net $loads $x $y $cell 1] findITerm X] getNet]
   $output setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
   return $output
 }
 
@@ -225,38 +214,55 @@ proc balance_srams {{ceiling 100.0}} {
   }
 }
 
+# tree buffers and their loads
+proc tree_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      lappend buffers [list $inst $output]
+    }
+  }
+  return $buffers
+}
+
+# whether a buffer drives other tree cells, and its registers with their arrivals
+proc buffer_loads {output arrivals} {
+  set registers {}
+  set late {}
+  set inner 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+      set inner 1
+    } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend registers $iterm
+      lappend late [dict get $arrivals $iterm]
+    }
+  }
+  return [list $inner $registers $late]
+}
+
 # leaf padding
 # branch padding leaves the spread inside a large gated tree, where a far cluster can arrive 0.8 ns
 # after the near ones; each early leaf buffer gets pad buffers ahead of it, up to the latest leaf
 proc leaf_arrivals {} {
   set arrivals [sink_arrivals]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
+  foreach entry [tree_buffers] {
+    lassign $entry inst output
     # a routed trunk net is never rerouted, since the incremental router left such nets open
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [$input getNonDefaultRule] ne "NULL"} {
       continue
     }
     # a buffer that also drives buffers is no leaf, since its padding would add to theirs
-    set late {}
-    set inner 0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-        set inner 1
-      } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend late [dict get $arrivals $iterm]
-      }
-    }
+    lassign [buffer_loads $output $arrivals] inner registers late
     if {!$inner && [llength $late] > 0} {
       dict set leaves $inst [tcl::mathfunc::max {*}$late]
     }
@@ -270,28 +276,12 @@ proc leaf_arrivals {} {
 proc inner_sinks {} {
   set arrivals [sink_arrivals]
   set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {_buf_} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+  foreach entry [tree_buffers] {
+    lassign $entry inst output
+    if {[$output getNonDefaultRule] ne "NULL"} {
       continue
     }
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [$output getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    set registers {}
-    set late {}
-    set inner 0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-        set inner 1
-      } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend registers $iterm
-        lappend late [dict get $arrivals $iterm]
-      }
-    }
+    lassign [buffer_loads $output $arrivals] inner registers late
     if {$inner && [llength $registers] > 0} {
       lappend groups [list $output $registers [tcl::mathfunc::max {*}$late]]
     }

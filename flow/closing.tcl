@@ -46,7 +46,7 @@ foreach sram [$block getInsts] {
     set slew [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] slew_max]
     if {$slew > $sram_pin_slew} {
       lassign [$iterm getAvgXY] found x y
-      sram_buffer closing_sram_in_[incr buffered] $net [list $iterm] [ord::dbu_to_microns $x] [sram_edge $sram] sg13g2_buf_4
+      place_buffer closing_sram_in_[incr buffered] $net [list $iterm] [ord::dbu_to_microns $x] [sram_edge $sram] sg13g2_buf_4
       puts "closing: [$sram getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns buffered"
     }
   }
@@ -117,21 +117,15 @@ repair_timing -hold -hold_margin 0.05
 unset_dont_touch $tree_cells
 unset_dont_touch $tree_nets
 
-# legalization of new and resized cells only
-set locked {}
+# legalization
+set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_edits $unchanged
 global_route -end_incremental -congestion_report_file $flow_out/closing_congestion.rpt
 write_stage closing_placed
 

@@ -132,21 +132,14 @@ if {![[$driver getMaster] isSequential] && [lindex [$driver getLocation] 1] > [$
 }
 
 # legalization
-# only new, resized and moved cells move, every other cell is locked
-set locked {}
+set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
+    lappend unchanged $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_edits $unchanged
 # new pads that legalization moved away from their loads leave again: an early leaf costs less than a detour
 remove_displaced_pads 25.0
 

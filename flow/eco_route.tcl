@@ -29,22 +29,6 @@ if {[expr {[info exists ::env(ECO_ANTENNAS)] ? $::env(ECO_ANTENNAS) : 1}]} {
 }
 
 # detailed route
-# a pin beside new cells can lose its access points (DRT-1231) while its net keeps its old wires, so
-# the nets of the pins that the router names lose their wires too and the route runs again;
-# ECO_ACCESS_LOG names the log of an earlier attempt whose pins are cleared first
-proc clear_access {text} {
-  set cleared 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
 # routed incrementally, r08 stopped three times with DRT-1231 on output pins of untouched clock
 # buffers, whose access points the router had not computed; every net is therefore routed again on
 # its guides from global routing
@@ -56,28 +40,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets to route on their guides"
-if {[info exists ::env(ECO_ACCESS_LOG)]} {
-  set file [open $::env(ECO_ACCESS_LOG)]
-  puts "eco: [clear_access [read $file]] nets cleared from $::env(ECO_ACCESS_LOG)"
-  close $file
-}
-proc route_with_retries {} {
-  global flow_out
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set cleared [clear_access $output]
-    if {$attempt == 3 || $cleared == 0} {
-      error $message
-    }
-    puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
-  }
-}
-route_with_retries
+route_with_retries $flow_out/eco_drc.rpt
 
 # antennas on the routed wires
 # r08's diodes from global-route guides left 10 nets over the ratio at sign-off (up to 668.8); the
@@ -92,7 +55,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
-  route_with_retries
+  route_with_retries $flow_out/eco_drc.rpt
 }
 check_antennas -report_file $flow_out/eco_antenna.rpt
 if {[report_unrouted] > 0} {
@@ -101,14 +64,7 @@ if {[report_unrouted] > 0} {
 }
 
 # fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-check_placement -verbose
+place_fill
 
 write_stage final
 write_def $flow_out/final.def

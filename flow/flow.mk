@@ -32,29 +32,30 @@ $(FLOW_OUT)/synth.v: $(STAMPS)/synth.md5
 OPENROAD_RUN = cd $(BETHEL_ROOT) && FLOW_OUT=$(FLOW_OUT) openroad -exit -no_splash -threads $(FLOW_THREADS)
 FLOW_TCL = $(BETHEL_ROOT)/flow
 FLOW_SDC = $(BETHEL_ROOT)/constraints/func.sdc $(BETHEL_ROOT)/constraints/bethel_doa.sdc
+FLOW_COMMON = $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/load.tcl $(FLOW_TCL)/edit.tcl
 
-$(STAMPS)/floorplan.md5: $(FLOW_OUT)/synth.v $(FLOW_TCL)/floorplan.tcl $(FLOW_TCL)/load.tcl
+$(STAMPS)/floorplan.md5: $(FLOW_OUT)/synth.v $(FLOW_TCL)/floorplan.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl
 
-$(STAMPS)/macros.md5: $(FLOW_OUT)/floorplan.odb $(FLOW_TCL)/macros.tcl
+$(STAMPS)/macros.md5: $(FLOW_OUT)/floorplan.odb $(FLOW_TCL)/macros.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/macros.odb: $(STAMPS)/macros.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/macros.log flow/macros.tcl
 
-$(STAMPS)/pins.md5: $(FLOW_OUT)/macros.odb $(FLOW_TCL)/pins.tcl
+$(STAMPS)/pins.md5: $(FLOW_OUT)/macros.odb $(FLOW_TCL)/pins.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/pins.odb: $(STAMPS)/pins.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/pins.log flow/pins.tcl
 
-$(STAMPS)/scan.md5: $(FLOW_OUT)/pins.odb $(FLOW_TCL)/scan_replace.tcl
+$(STAMPS)/scan.md5: $(FLOW_OUT)/pins.odb $(FLOW_TCL)/scan_replace.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/scan.odb: $(STAMPS)/scan.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/scan.log flow/scan_replace.tcl
 
-$(STAMPS)/pdn.md5: $(FLOW_OUT)/scan.odb $(FLOW_TCL)/pdn.tcl
+$(STAMPS)/pdn.md5: $(FLOW_OUT)/scan.odb $(FLOW_TCL)/pdn.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/pdn.odb: $(STAMPS)/pdn.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/pdn.log flow/pdn.tcl
 
 # global placement, scan chains and detailed placement in one session, saving global.odb and chains.odb on the way
-$(STAMPS)/placed.md5: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl $(FLOW_TCL)/sram_pins.tcl $(FLOW_TCL)/load.tcl $(FLOW_SDC)
+$(STAMPS)/placed.md5: $(FLOW_OUT)/pdn.odb $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan_chains.tcl $(FLOW_TCL)/sram_pins.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_OUT)/placed.odb: $(STAMPS)/placed.md5
 	$(OPENROAD_RUN) -log $(FLOW_OUT)/place.log flow/place.tcl
 

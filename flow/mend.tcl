@@ -20,39 +20,6 @@ read_spef -corner slow $flow_out/closed_slow.spef
 read_spef -corner fast $flow_out/closed_fast.spef
 report_figures mend_before
 
-# detailed route with retries
-# a pin beside a new cell can lose its access points (DRT-1231) while its net keeps its old wires, so
-# the nets of the pins that the router names lose their wires and the route runs again
-proc clear_access {text} {
-  set cleared 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-proc route_with_retries {} {
-  global flow_out
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_out/mend_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set cleared [clear_access $output]
-    if {$attempt == 3 || $cleared == 0} {
-      error $message
-    }
-    puts "eco: detailed route attempt $attempt stopped, $cleared nets cleared"
-  }
-}
-
 # trunk nets routed whole
 # The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
 # pieces apart (r10: clock_gated_0_out and clock_west_5_0_out, found open by sign-off's extraction);
@@ -68,7 +35,7 @@ proc route_with_trunks {} {
     }
   }
   puts "mend: $trunks trunk nets to route whole"
-  route_with_retries
+  route_with_retries $::flow_out/mend_drc.rpt
 }
 
 # misses with a slow edge at the D pin
@@ -118,24 +85,19 @@ if {[llength $wired] > 0 || [llength $weak] > 0} {
     lassign $entry iterm driver name slack slew
     set net [$iterm getNet]
     lassign [[$driver getInst] getLocation] x y
-    set buffer [sram_buffer mend_wire_[incr index] $net [list $iterm] [microns $x] [microns $y] sg13g2_buf_4]
+    set buffer [place_buffer mend_wire_[incr index] $net [list $iterm] [microns $x] [microns $y] sg13g2_buf_4]
     lappend touched $net [[$buffer findITerm X] getNet]
     puts "mend: $name misses by [format %.3f $slack] ns with slew [format %.3f $slew] ns, mend_wire_$index beside [[$driver getInst] getName]"
   }
 
-  # legalization of the new and resized buffers only
-  set locked {}
+  # legalization
+  set unchanged {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match mend_wire_* [$inst getName]] && $inst ni $weak} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![string match mend_wire_* [$inst getName]] && $inst ni $weak} {
+      lappend unchanged $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_edits $unchanged
 
   # routing of the touched nets
   foreach net $touched {
@@ -166,9 +128,7 @@ if {[llength $wired] > 0 || [llength $weak] > 0} {
     write_stage mend_open
     error "open nets after the mend route"
   }
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
+  place_fill
 }
 
 write_stage final

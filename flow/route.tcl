@@ -56,15 +56,7 @@ if {[report_unrouted] > 0} {
 }
 
 # fill
-# plain fill cells only, since the kit's decap cells break M1.b beside routed wires
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-check_placement -verbose
+place_fill
 
 write_stage route
 write_sdc -no_timestamp $flow_out/route.sdc

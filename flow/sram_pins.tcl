@@ -1,27 +1,3 @@
-# buffers at the SRAM pins
-# r08 signed off with its worst setup paths on the angle tables' read data: a size-1 repair buffer
-# drove 87 fF of wire from A_DOUT, and each SRAM output pin drove its own wire to the first buffer
-# (82.6 fF on the factor SRAM against the pin's 64 fF limit); the tables' write data came from one
-# size-1 buffer across both tables (3.3 ns of slew). Each SRAM output therefore gets a buffer at
-# its pin, and each net into pins of more than one SRAM a buffer at each of them, before repair
-# sizes them.
-proc sram_buffer {name net loads x y cell} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation [ord::microns_to_dbu [expr {round($x / 0.48) * 0.48}]] \
-    [ord::microns_to_dbu [expr {floor($y / 3.78) * 3.78}]]
-  $inst setPlacementStatus PLACED
-  # the output net takes a suffix, since a net named like an instance reads as its pin in SPEF
-  set output [odb::dbNet_create $block ${name}_out]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  return $inst
-}
-
 # the row just outside the SRAM edge that carries its signal pins
 proc sram_edge {sram} {
   set box [$sram getBBox]
@@ -41,6 +17,13 @@ proc sram_edge {sram} {
   return [expr {[ord::dbu_to_microns [$box yMax]] + 22.0}]
 }
 
+# buffers at the SRAM pins
+# r08 signed off with its worst setup paths on the angle tables' read data: a size-1 repair buffer
+# drove 87 fF of wire from A_DOUT, and each SRAM output pin drove its own wire to the first buffer
+# (82.6 fF on the factor SRAM against the pin's 64 fF limit); the tables' write data came from one
+# size-1 buffer across both tables (3.3 ns of slew). Each SRAM output therefore gets a buffer at
+# its pin, and each net into pins of more than one SRAM a buffer at each of them, before repair
+# sizes them.
 proc buffer_sram_pins {} {
   set block [ord::get_db_block]
   set outputs 0
@@ -69,7 +52,7 @@ proc buffer_sram_pins {} {
         if {[llength $loads] == 0} {
           continue
         }
-        sram_buffer sram_out_[$sram getId]_[incr outputs] $net $loads $x $edge sg13g2_buf_4
+        place_buffer sram_out_[$sram getId]_[incr outputs] $net $loads $x $edge sg13g2_buf_4
       } elseif {[$iterm isInputSignal]} {
         dict lappend shared [$net getName] [list $sram $iterm $x]
       }
@@ -94,7 +77,7 @@ proc buffer_sram_pins {} {
         lappend loads [lindex $entry 0]
         set x [expr {$x + [lindex $entry 1]}]
       }
-      sram_buffer sram_in_[$sram getId]_[incr inputs] $net $loads [expr {$x / [llength $entries]}] \
+      place_buffer sram_in_[$sram getId]_[incr inputs] $net $loads [expr {$x / [llength $entries]}] \
         [sram_edge $sram] sg13g2_buf_4
     }
   }

@@ -53,7 +53,6 @@ Open and known weaknesses:
 
 - Setup closes by 5 ps at slow (u_fit.u_mac.loop_re[43]) and hold by about 40 ps at fast, so any change to the layout needs the closing and mend stages again.
 - The placement, tree, route and ECO stages still repair on nominal parasitics (design review W13); only the closing stage, the mend stage and the views use each corner's own extraction. Moving the earlier stages to it runs the whole back end again.
-- flow/mend.tcl repeats the routing procedures of flow/eco_route.tcl, and the closing and mend stages the legalization block of flow/eco.tcl; flow/sram_pins.tcl repeats the buffer insertion of flow/clock_balance.tcl. They are to be shared when eco.tcl next changes, since changing it runs the ECO stage and everything after it again.
 - The array LVS joins the four instances' supplies by labels at the array's top, since no supply shape reaches the macro's west or east edge and only the chip's TopMetal2 joins them (design review W15).
 - The locked limits set cells = 62000, where the specification speaks of about 31,000 cells, and nothing fails under it.
 
