@@ -147,5 +147,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets, no open net
      - 98,209
      - 1,490,711
+   * - r12 rebuild from a clean checkout on a new machine, at bb34b45 and with the shared flow procedures of e5e3d3f (r11 exactly, SIGNOFF PASS with record)
+     - 8b5de52
+     - synthesis to sign-off and own checks
+     - +0.005
+     - 0
+     - +0.045
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 98,209
+     - 1,490,711
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst.

@@ -4,7 +4,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 
 ![routed layout of r11: SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: signed off (SIGNOFF PASS).** The design of record is run r11 (runs/r11_mend.rst). Its RTL is frozen at commit 8b5de52. Synthesis, placement, clock tree, routing and the ECO stage ran at commits f93f4f2 and 999664a (run r09), the closing stage at 6d7f887 (run r10) and the mend stage, GDS, views and the whole sign-off run at 77519f1, all by `make record` in one fresh clone; make's stamps are by content, so each stage ran once for its inputs. The whole sign-off run (`signoff run signoff/bethel_doa.toml -j 12 --record`, figures in runs/signoff.csv) read the empty pending list of commit 9d17afa and ended `SIGNOFF PASS bethel_doa: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. The own checks (`make -k checks` in the same clone, alongside the sign-off run) all pass on r11. The figures in this file come from r11 unless a row names another run.
+**Status: signed off (SIGNOFF PASS).** The design of record is run r11 (runs/r11_mend.rst), and its RTL is frozen at commit 8b5de52. Run r12 (runs/r12_rebuild.rst) rebuilt it from an empty build folder on a new machine with `make signoff`, in a fresh clone of commit bb34b45, and again in the working repository with the flow of commit e5e3d3f. Every stage gave r11's database exactly (equal DEF files, Liberty views and layout). The clean build's sign-off run (`signoff run signoff/bethel_doa.toml -j 12`) ended `SIGNOFF PASS bethel_doa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, its record check finding every figure equal to r11's in runs/signoff.csv, and every own check passed after it. The second build, at e5e3d3f, passed the whole sign-off run in the working repository with lock judged as well (`SIGNOFF PASS bethel_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults`), and every own check passed on it. The figures in this file come from r11 and r12, which are equal, unless a row names another run.
 
 ## Targets and results
 
@@ -32,7 +32,9 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | flow/checks/scan_shift.py, r11 |
 | no unknown control output after reset | | none unknown in 512 cycles | flow/checks/four_state.py, r11 |
 
-## Sign-off on r11
+## Sign-off on r12
+
+The whole sign-off run on r12's second build, at commit e5e3d3f in the working repository:
 
 | group | checks that pass | checks that fail |
 |---|---|---|
@@ -40,20 +42,21 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | logic | size, structure, equiv, crossings, rtl (7 of 7) | |
 | timing | corners, parasitics, slack (42 items, func and shift at three corners), clocks, electrical, sdc, constrained, exceptions | |
 | layout | placement, grid, routing (0 router violations, no open net), macros, antenna, power, ir | |
-| decks | drc (the kit's main and extra rules, 103 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
-| project | goals (snapshot 256 cycles, report 1,024, stream latency 2) | |
+| decks | drc (the kit's main and extra rules, 42 minutes; density is not part of it), lvs (13 of 13; the kit's SRAMs as black boxes) | |
+| project | lock (2 of 2), goals (snapshot 256 cycles, report 1,024, stream latency 2), record (20 figures equal to r11's in runs/signoff.csv) | |
 
-lock, frozen, rebuilt, levels, faults and record were not applicable to this run. lock was not applicable because the clone had no locked limits beside it, and `signoff run signoff/bethel_doa.toml --only lock` in the working repository passes it (2 of 2) with the committed limits. record wrote its figures to runs/signoff.csv. The run took 1 hour 44 minutes.
+frozen, rebuilt, levels and faults have nothing to judge in this configuration. r11's own run, with --record, wrote runs/signoff.csv and passed 28 checks in 1 hour 44 minutes on the earlier machine. lock was not applicable there, nor in r12's clean clone, since neither had the locked limits beside it.
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, run by `make record` from a fresh clone; the closing and mend stages, which time each corner with sign-off's extraction (flow/extract.tcl); the own checks, each seen failing on its bad input (`make check-bad-inputs`), among them the kit's LVS of the assembled array of four, now by Magic extraction and a netgen comparison; and every check of the sign-off command on r11, with every own check passing on it (clock tree, utilization, idle power, four-state, scan shift, abutment, models, and the array's DRC and LVS).
+Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model (model/); the full RTL with one rotator pipeline, frozen at 8b5de52; the unit benches and the top-level and chain benches; constraints for func and shift; synthesis that keeps the RTL's register names; the project's own flow from floorplan to GDS and views, with content stamps so that a stage reruns only when its inputs change, rebuilt whole by `make signoff` from a fresh clone on a new machine in under three hours (r12); the closing and mend stages, which time each corner with sign-off's extraction (flow/extract.tcl); the own checks, each seen failing on its bad input (`make check-bad-inputs`), among them the kit's LVS of the assembled array of four, now by Magic extraction and a netgen comparison; and every check of the sign-off command on r11 and r12, with every own check passing on both (clock tree, utilization, idle power, four-state, scan shift, abutment, models, and the array's DRC and LVS).
 
 Open and known weaknesses:
 
 - Setup closes by 5 ps at slow (u_fit.u_mac.loop_re[43]) and hold by about 40 ps at fast, so any change to the layout needs the closing and mend stages again.
 - The placement, tree, route and ECO stages still repair on nominal parasitics (design review W13); only the closing stage, the mend stage and the views use each corner's own extraction. Moving the earlier stages to it runs the whole back end again.
 - The array LVS joins the four instances' supplies by labels at the array's top, since no supply shape reaches the macro's west or east edge and only the chip's TopMetal2 joins them (design review W15).
+- flow/checks/clock_tree.tcl walks the clock tree with its own copy of the flow's sink search in flow/clock_balance.tcl, so that the check does not rest on the code it checks.
 - The locked limits set cells = 62000, where the specification speaks of about 31,000 cells, and nothing fails under it.
 
 ## Repository
