@@ -67,3 +67,4 @@ Own checks
 The own checks ran after the sign-off command in the clean build (make's checks phase) and all pass, with r11's figures: insertion 2.625, 1.693 and 1.182 ns and skew 0.556, 0.378 and 0.286 ns at slow, typical and fast; utilization 54.45%; idle power 6.16% of full load; no control output unknown in 512 cycles; scan chains of 7 x 1,327 and 277 flops; 107 pin pairs, 0 mismatches; the array of four with seam DRC 0 violations (24 minutes) and LVS matching uniquely (extraction 8 minutes, comparison 1); Liberty models within 32.6, 24.0 and 20.4 ps of flat timing.
 
 `make -k checks` on the second build gave the same figures and passed all eight checks, the array's seam DRC in 25 minutes and its LVS with extraction in 8 and comparison in 1.
+`make check-bad-inputs` at the same commit showed every own check failing on its bad input (0 unexpected results). runs/signoff.csv was not written again, since its figures are unchanged.
