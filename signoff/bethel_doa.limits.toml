@@ -74,3 +74,7 @@ max = 1024
 [[goal]]
 figure = "bench_stream_latency"
 max = 3
+
+[[goal]]
+figure = "die_area_um2"
+max = 3520169
