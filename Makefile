@@ -49,7 +49,7 @@ test: unit signoff-function place early check-floorplan
 # full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
 # the checks run even when the command fails, and the target then fails with it
 SIGNOFF_JOBS ?= 12
-signoff: $(MEND_OUT)/final.gds views
+signoff: $(BACKEND_OUT)/final.gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
 

@@ -229,6 +229,19 @@ proc tree_buffers {} {
   return $buffers
 }
 
+# a buffer, inverter or clock gate that drives a net, which a dummy load of the tree builder does not
+proc tree_cell {inst} {
+  if {![regexp {_(buf|inv|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # whether a buffer drives other tree cells, and its registers with their arrivals
 proc buffer_loads {output arrivals} {
   set registers {}
@@ -238,7 +251,7 @@ proc buffer_loads {output arrivals} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[regexp {_(buf|inv|lgcp|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+    if {[tree_cell [$iterm getInst]]} {
       set inner 1
     } elseif {[dict exists $arrivals $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
       lappend registers $iterm
@@ -289,7 +302,7 @@ proc inner_sinks {} {
   return $groups
 }
 
-proc balance_leaves {estimate limit {inner 0}} {
+proc balance_leaves {estimate limit {inner 0} {spread 0.0}} {
   global pad_step
   set added 0
   for {set round 0} {$round < 3} {incr round} {
@@ -298,7 +311,7 @@ proc balance_leaves {estimate limit {inner 0}} {
     dict for {inst late} $leaves {
       set latest [expr {max($latest, $late)}]
     }
-    set target [expr {min($latest, $limit)}]
+    set target [expr {min($latest, $limit) - $spread}]
     set padded 0
     # the registers of an inner buffer move behind one pad chain, whose last buffer drives them
     foreach group [expr {$inner ? [inner_sinks] : {}}] {
@@ -388,4 +401,247 @@ proc split_fanout {limit} {
     puts [format "fanout: %s drove %d loads, %d moved to %s" [$inst getName] [llength $loads] [llength $moved] [$twin getName]]
   }
   return $split
+}
+
+# registers on inner buffers
+# The tree builder hangs some registers directly on buffers that also drive the next level (3,010
+# registers on 652 such buffers in r11), so they clock a leaf delay early and spread each gated tree
+# by up to 0.6 ns. Those registers get leaf buffers of their own, in groups of at most eight split
+# across their longer extent until each spans 100 um at most, each buffer at its group's centre.
+proc split_group {members size {extent 100.0}} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $size && [microns [expr {max($width, $height)}]] <= $extent} {
+    return [list $members]
+  }
+  set members [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [split_group [lrange $members 0 [expr {$half - 1}]] $size $extent] \
+    [split_group [lrange $members $half end] $size $extent]]
+}
+
+proc hang_inner_registers {{cell sg13g2_buf_8}} {
+  set leaves 0
+  set moved 0
+  foreach entry [tree_buffers] {
+    lassign $entry inst output
+    if {[$output getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set inner 0
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[tree_cell $load]} {
+        set inner 1
+      } elseif {![[$load getMaster] isBlock]} {
+        lassign [$load getLocation] x y
+        lappend registers [list $iterm $x $y]
+      }
+    }
+    if {!$inner || [llength $registers] == 0} {
+      continue
+    }
+    foreach group [split_group $registers 8] {
+      set loads {}
+      set x 0
+      set y 0
+      foreach member $group {
+        lappend loads [lindex $member 0]
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set count [llength $group]
+      clock_buffer clock_group_[incr ::clock_groups]_leaf $output $loads \
+        [microns [expr {$x / $count}]] [microns [expr {$y / $count}]] $cell
+      incr leaves
+      incr moved $count
+    }
+  }
+  puts "inner registers: $moved registers moved to $leaves leaf buffers"
+  return $leaves
+}
+set ::clock_groups [llength [get_cells -quiet clock_group_*_leaf]]
+
+# sram clock taps
+# Each SRAM takes its clock from the buffer of its own gated tree whose output comes latest before
+# the SRAM's target, within reach of its clock pin, instead of pad buffers ahead of the pin: it then
+# clocks ahead of its earliest read register but within the skew of the tree. The target is 0.05 ns
+# before that register, and never later than the ceiling. Where a buffer drives the SRAM alone, that
+# buffer takes the new tap, so the estimate allows for its delay.
+proc tap_srams {ceiling {reach 400.0}} {
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals]
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$sram findITerm A_CLK]
+    set old_net [$clock_pin getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    while {![regexp {^clock_gated_} [$driver getName]]} {
+      set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set registers {}
+    foreach sink [sinks_below [[$driver findITerm X] getNet]] {
+      if {![[[$sink getInst] getMaster] isBlock] && [dict exists $arrivals $sink]} {
+        lappend registers [dict get $arrivals $sink]
+      }
+    }
+    set target [expr {min([tcl::mathfunc::min {*}$registers] - 0.05, $ceiling)}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+    # buffers of the tree within reach, by output arrival
+    set best ""
+    set best_arrival 0.0
+    set pending [list [[$driver findITerm X] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {_buf_} [[$load getMaster] getName]]} {
+          continue
+        }
+        # dummy loads of the tree builder drive nothing
+        set output [[$load findITerm X] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend pending $output
+        set arrival [get_property [get_pins [$load getName]/X] arrival_max_rise]
+        lassign [$load getLocation] x y
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set fanout 0
+        foreach other [$output getITerms] {
+          if {[$other isInputSignal]} {
+            incr fanout
+          }
+        }
+        # about 0.3 ps a micron of clock wire at the slow corner
+        set estimate [expr {$arrival + 0.0003 * $distance + 0.1}]
+        if {$distance <= $reach && $fanout < 8 && $estimate <= $target && $estimate > $best_arrival} {
+          set best $load
+          set best_arrival $estimate
+        }
+      }
+    }
+    set old_arrival [dict get $arrivals $clock_pin]
+    if {$best eq "" || [[$best findITerm X] getNet] eq $old_net} {
+      puts [format "sram %-32s clock %.3f ns, target %.3f ns, tap kept" [$sram getName] $old_arrival $target]
+      continue
+    }
+    # a driver of the SRAM alone moves with it, else the pin moves
+    set old_driver [[$old_net getFirstOutput] getInst]
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1 && [regexp {_buf_} [[$old_driver getMaster] getName]]} {
+      set moved [$old_driver findITerm A]
+    } else {
+      set moved $clock_pin
+    }
+    $moved disconnect
+    $moved connect [[$best findITerm X] getNet]
+    puts [format "sram %-32s clock %.3f ns, target %.3f ns, %s tapped from %s, about %.3f ns" \
+      [$sram getName] $old_arrival $target [[$moved getInst] getName] [$best getName] $best_arrival]
+  }
+}
+
+# long tree wires
+# The tree builder leaves some wires between its levels unbuffered (1,382 um in the snapshot
+# buffer's gated tree in r11, 0.65 ns at slow), which makes that tree the latest and every other
+# one wait for it. Each load farther than the limit from its driver gets repeaters along the way.
+proc repeat_long_wires {limit} {
+  set repeaters 0
+  foreach entry [tree_buffers] {
+    lassign $entry inst output
+    if {[$output getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] to_x to_y
+      set distance [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+      set steps [expr {int(ceil($distance / $limit))}]
+      if {$steps < 2} {
+        continue
+      }
+      # repeaters from the load back to the driver, each driving the previous one
+      set net $output
+      set load $iterm
+      for {set i [expr {$steps - 1}]} {$i >= 1} {incr i -1} {
+        set x [expr {$from_x + ($to_x - $from_x) * $i / $steps}]
+        set y [expr {$from_y + ($to_y - $from_y) * $i / $steps}]
+        set repeater [clock_buffer clock_repeater_[incr ::clock_repeaters] $net [list $load] [microns $x] [microns $y]]
+        set load [[[$repeater getFirstOutput] getInst] findITerm A]
+        incr repeaters
+      }
+    }
+  }
+  puts "long tree wires: $repeaters repeaters"
+  return $repeaters
+}
+set ::clock_repeaters [llength [get_cells -quiet clock_repeater_*]]
+
+# leaf sizes
+# The tree builder makes every buffer a buf_16 (1,912 in r11, 45.9 of the 69.3 mW of the clock
+# network on the workload). A leaf drives at most eight registers within its cluster, so it becomes a
+# buf_4, or a buf_8 where its loads spread over more than 80 um; a leaf whose edge is then over 0.12 ns
+# at slow goes one size up.
+proc size_leaves {estimate} {
+  set resized {}
+  foreach entry [tree_buffers] {
+    lassign $entry inst output
+    if {[$output getNonDefaultRule] ne "NULL" || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      continue
+    }
+    set leaf 1
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[tree_cell [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0 || [llength $xs] > 8} {
+      continue
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    $inst swapMaster [[ord::get_db] findMaster [expr {$span > 80.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    lappend resized $inst
+  }
+  {*}$estimate
+  set larger 0
+  foreach inst $resized {
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.12} {
+      set next [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} [[$inst getMaster] getName]]
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr larger
+    }
+  }
+  puts "leaf sizes: [llength $resized] leaves sized down, $larger of them one size up again"
 }

@@ -147,14 +147,16 @@ foreach net [get_nets clock_*] {
 # clock wires
 # the clock nets are routed on Metal3 to Metal5, so their estimates take Metal3 and Metal4 in place of
 # the platform's figure, which is close to Metal2's
-set_wire_rc -clock -layers {Metal3 Metal4}
+clock_wire_rc {Metal3 Metal4}
 
 # trees below the taps and gates
 # the IHP fanout limit of 8 holds for clock nets too, hence the cluster size
+# no dummy loads: r11 had 790 of them on its leaves, 274 of them buf_8 and buf_16, which drew clock
+# power only to even out the builder's own leaves, and the flow balances the leaves itself
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ck_ring] " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # gates beside their drivers
 # the tree builder moves each gate's driver to the middle of its registers, so the gate follows it
@@ -171,16 +173,27 @@ foreach driver $gate_drivers {
 # fanout over the library's limit
 split_fanout 8
 
+# long wires, every register on a leaf, and leaves sized for their loads
+repeat_long_wires 500.0
+hang_inner_registers
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+size_leaves {estimate_parasitics -placement}
+
 # balance
-# r08 padded to 2.75 ns here and came to 2.939 ns of insertion at sign-off, with routing and the ECO
-# stage adding up to 0.2 ns; the tree is now padded to 2.45 ns, which the gated trees' latest leaves
-# (2.31 ns in r08) allow. The SRAMs wait for their earliest register but clock by 2.1 ns at the latest,
-# 0.35 ns ahead of the padded leaves, which is the read paths' share of the 0.6 ns skew limit.
+# Early branches get pad buffers ahead of their tap and early leaves ahead of the leaf, up to 2.45 ns,
+# which leaves the ECO stage 0.25 ns to the 2.7 ns limit. Each SRAM takes a tap of its tree that
+# clocks it ahead of its earliest register but by 2.1 ns at the latest, 0.35 ns ahead of the padded
+# leaves, which is the read paths' share of the 0.6 ns skew limit; an SRAM with no such tap in reach
+# waits behind pad buffers.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set ::clock_limit 2.45
 balance_branches {estimate_parasitics -placement} $::clock_limit
 balance_leaves {estimate_parasitics -placement} $::clock_limit
+tap_srams [expr {$::clock_limit - 0.35}]
+estimate_parasitics -placement
 balance_srams [expr {$::clock_limit - 0.35}]
 estimate_parasitics -placement

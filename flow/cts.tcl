@@ -21,27 +21,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 
-# rebuffer chains
-# setup repair can string dozens of rebuffer cells along one side path and then fail on it, so
-# every such chain is taken out and the paths repaired again without new buffers
-set chains {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-    lappend chains [$inst getName] [[$driver getInst] getName]
-  }
-}
-set chains [lsort -unique $chains]
-puts "rebuffer chains: [llength $chains] cells"
-# remove_buffers without names strips every buffer, the clock tree too
-if {[llength $chains] > 0} {
-  remove_buffers {*}$chains
-}
+remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -skip_buffering
 repair_timing -hold -hold_margin 0.05
+move_hold_buffers
 detailed_placement
 check_placement -verbose
 

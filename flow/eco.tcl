@@ -1,18 +1,21 @@
 source flow/load.tcl
 source flow/figures.tcl
+source flow/extract.tcl
 read_stage route
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
+source flow/clock_balance.tcl
+source flow/sram_pins.tcl
 
-# extracted parasitics
-read_spef -corner slow $flow_out/route.spef
-read_spef -corner fast $flow_out/route.spef
+# each corner's extraction from the route stage
+read_spef -corner slow $flow_out/route_slow.spef
+read_spef -corner fast $flow_out/route_fast.spef
 report_figures eco_before
 report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths_before.rpt
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/eco_paths_before.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical_before.rpt
 
 # cells as routed
@@ -34,70 +37,59 @@ remove_fillers
 global_route -start_incremental
 
 # clock balance
-# late branches lose pad buffers and early leaves get them on their own input nets; nets with the
-# trunk rule stay as routed, since the incremental router left three of them open in an earlier round
-# the limit is 0.15 ns under the 2.7 ns target, the growth from here to sign-off in r08
-source flow/clock_balance.tcl
+# The tree stage balanced the leaves on placement estimates. Here late branches lose pad buffers, to
+# 0.15 ns under the 2.7 ns limit, and only leaves more than 0.35 ns ahead of the latest one get pads,
+# which holds the skew to about 0.45 ns against the limit of 0.6 ns.
 set clock_limit 2.55
+trim_branches $clock_limit
+balance_leaves {} $clock_limit 0 0.35
 
-# displaced pads
-# a leaf pad goes in beside its leaf buffer, but where the rows there are full, legalization put it
-# up to 90 um away, and its wire back to the leaf then ran round an SRAM: in r09 one such buf_2 drove
-# 0.25 pF and its leaf came 1.1 ns after the rest of its tree. Every pad that stands more than 25 um
-# from its load leaves the tree, before the leaves are balanced again.
-proc remove_displaced_pads {distance} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_leaf_pad_* [$inst getName]]} {
+# weak clock drivers
+# a tree buffer under buf_8 whose edge is over 0.3 ns at slow becomes a buf_8
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_|clkbuf_)} [$inst getName]]
+      || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/X] slew_max]
+  if {$slew > 0.3} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    puts "eco: [$inst getName] at [format %.3f $slew] ns becomes a buf_8"
+  }
+}
+
+# SRAM inputs near their limit
+# A pin whose slow edge is over 0.5 ns, against its own limit of 0.595 ns, gets a buf_4 in its pin
+# mouth, so that the long wire ends at a cell input.
+set buffered 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
-    set offset [microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]
-    if {$offset > $distance} {
-      puts [format "displaced pad %s, %.0f um from %s" [$inst getName] $offset [[[lindex $loads 0] getInst] getName]]
-      remove_clock_buffer $inst
-      incr removed
+    set slew [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > 0.5} {
+      lassign [$iterm getAvgXY] found x y
+      place_buffer eco_sram_in_[incr buffered] $net [list $iterm] [microns $x] [sram_edge $sram] sg13g2_buf_4
+      puts "eco: [$sram getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns buffered"
     }
   }
-  puts "eco: $removed displaced pads removed"
 }
-remove_displaced_pads 25.0
-
-trim_branches $clock_limit
-balance_leaves {} $clock_limit 1
-# the SRAMs clock ahead of their registers, but no more than 0.5 ns ahead of the latest sink, so that
-# the skew stays inside 0.6 ns
-set latest 0.0
-dict for {pin arrival} [sink_arrivals] {
-  set latest [expr {max($latest, $arrival)}]
-}
-puts [format "eco: latest sink %.3f ns" $latest]
-balance_srams [expr {max($clock_limit - 0.35, $latest - 0.5)}]
-split_fanout 8
 
 # repair
-# to the tighter transition limit of the route stage; the tree stays as balanced, since a sized
-# clock buffer would reroute nets with the trunk rule
-set tree_cells [get_cells -quiet {clock_* clkbuf_* clkload*}]
+# the tree stays as balanced, and the margins cover the routing that follows
+set tree_cells [get_cells -quiet {clock_* clkbuf_*}]
 set tree_nets [get_nets -quiet {clock_* clknet_* ck_core ck_ring}]
 set_dont_touch $tree_cells
 set_dont_touch $tree_nets
 set_max_transition 0.75 [current_design]
 repair_design
-# the margins cover the difference to sign-off's extraction and derates: r08 ended here at -0.253 ns
-# of setup and signed off at -0.353 ns, and its last hold miss of 3 ps passed the flow's 0.03 ns margin
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.06
+repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 0.05
 
 # reset removal
 # in shift mode the tester drives the resets against the clocks, so the reset pins into the
@@ -111,27 +103,8 @@ read_constraints
 unset_dont_touch $tree_cells
 unset_dont_touch $tree_nets
 
-# factor sram input
-# antenna repair stopped with GRT-0183 on the net from a hold buffer north of the SRAM into A_DIN[10]
-# on its south edge, so that buffer moves below the pin and both its nets lose wires and guides
-set din [[$block findInst u_fit.u_factor_sram.u_macro] findITerm {A_DIN[10]}]
-set driver [[[$din getNet] getFirstOutput] getInst]
-set sram_box [[$block findInst u_fit.u_factor_sram.u_macro] getBBox]
-puts "eco: A_DIN\[10\] driven by [$driver getName] ([[$driver getMaster] getName])"
-if {![[$driver getMaster] isSequential] && [lindex [$driver getLocation] 1] > [$sram_box yMax]} {
-  lassign [$din getAvgXY] found x y
-  set sram_bottom [$sram_box yMin]
-  $driver setLocation $x [expr {$sram_bottom - [ord::microns_to_dbu 7.56]}]
-  $driver setPlacementStatus PLACED
-  foreach iterm [$driver getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $net clearGuides
-    }
-  }
-}
-
 # legalization
+move_hold_buffers
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -140,14 +113,12 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_edits $unchanged
-# new pads that legalization moved away from their loads leave again: an early leaf costs less than a detour
-remove_displaced_pads 25.0
 
-# wires of every net whose pins changed
-# the detailed router keeps existing wires, so the changed nets lose theirs and are routed again;
-# a cell that moved or changed size loses the wires of all its nets, any other cell only those of
-# the pins that changed net, so that a register behind a new clock pad keeps its data wires
+# edits
+# every cell that is new, resized, moved or connected otherwise is listed, and the nets of its
+# changed pins lose their wires; a resized or moved cell loses the wires of all its nets
 set nets {}
+set edits {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [cell_state $inst]
@@ -159,6 +130,11 @@ foreach inst [$block getInsts] {
       continue
     }
     set whole [expr {[lrange $old 0 2] ne [lrange $state 0 2]}]
+    dict incr edits [expr {[lindex $old 0] ne [lindex $state 0] ? "resized" : ($whole ? "moved" : "connected")}]
+    puts "eco edit: $name [lindex $old 0] -> [lindex $state 0]"
+  } else {
+    dict incr edits added
+    puts "eco edit: $name added ([lindex $state 0])"
   }
   set index 3
   foreach iterm [$inst getITerms] {
@@ -169,15 +145,69 @@ foreach inst [$block getInsts] {
     incr index
   }
 }
-set changed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    dict incr edits removed
+    puts "eco edit: $name removed"
+  }
+}
+puts "eco edits: $edits"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr changed
   }
 }
-puts "eco: $changed nets to route again"
+puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_out/eco_congestion.rpt
 write_stage eco_placed
 
-source flow/eco_route.tcl
+# detailed route
+# The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
+# pieces apart (r10: two trunk nets open at sign-off), so every trunk net is routed whole from its
+# guides in each route of this stage.
+proc route_changed {} {
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr trunks
+    }
+  }
+  puts "eco: $trunks trunk nets to route whole"
+  route_with_retries $::flow_out/eco_drc.rpt
+}
+route_changed
+
+# antennas on the new wires, diodes for up to two rounds
+for {set round 1} {1} {incr round} {
+  set violations [check_antennas -report_file $flow_out/eco_antenna_$round.rpt]
+  if {![string is integer -strict $violations]} {
+    error "check_antennas gave no count: $violations"
+  }
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  if {$round > 2} {
+    error "eco: $violations nets over the antenna ratio after two rounds of diodes"
+  }
+  repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
+  route_changed
+}
+if {[report_unrouted] > 0} {
+  write_stage eco_open
+  error "open nets after the eco route"
+}
+place_fill
+
+write_stage final
+write_def $flow_out/final.def
+write_sdc -no_timestamp $flow_out/final.sdc
+
+# each corner's extraction
+extract_corners final
+report_figures eco
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical.rpt

@@ -83,3 +83,64 @@ proc route_with_retries {drc_report} {
     puts "route: attempt $attempt stopped, $cleared nets cleared"
   }
 }
+
+# rebuffer chains
+# setup repair can string dozens of rebuffer cells along one side path and then fail on it, so
+# every such chain is taken out and the paths are repaired again without new buffers
+proc remove_rebuffer_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend chains [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set chains [lsort -unique $chains]
+  puts "rebuffer chains: [llength $chains] cells"
+  # remove_buffers without names strips every buffer, the clock tree too
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  return [llength $chains]
+}
+
+# hold buffers beside their loads
+# hold repair puts its delay cells at the driver, and a long wire after them then reaches the pin with
+# a slow edge (SRAM data pins, whose own limit is 0.595 ns at slow); each one moves to its load, or
+# the centre of its loads, before legalization
+proc move_hold_buffers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > [ord::microns_to_dbu 10.0]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "hold buffers: $moved moved to their loads"
+  return $moved
+}

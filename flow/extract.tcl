@@ -7,8 +7,6 @@
 # Design review W13: with nominal extraction at both corners the flow read setup about 0.18 ns better
 # than sign-off at slow.
 
-set extract_corner_scale {slow 1.12 typical 1.0 fast 0.88}
-
 # RESISTANCE of each cut layer in a technology LEF, as a dict
 proc lef_cut_resistances {lef} {
   set file [open $lef]
@@ -59,8 +57,8 @@ proc extract_nominal {spef} {
 
 # copy of a nominal SPEF for one corner
 proc scale_spef {input_spef output_spef corner} {
-  global extract_corner_scale
-  set scale [dict get $extract_corner_scale $corner]
+  global corner_scale
+  set scale [dict get $corner_scale $corner]
   set input [open $input_spef]
   set output [open $output_spef w]
   set scaled 0

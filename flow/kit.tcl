@@ -7,3 +7,6 @@ set sram_macros {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 set flow_out $::env(FLOW_OUT)
+
+# capacitance of each corner against the kit's nominal figures, as the sign-off timing reads the layout
+set corner_scale {slow 1.12 typical 1.0 fast 0.88}

@@ -24,7 +24,58 @@ proc read_stage {name} {
   } else {
     read_db $flow_out/$name.odb
   }
+  corner_rc
+}
+
+# wire parasitics of each corner
+# The placement and global-route estimates take the platform's layer and wire figures with each
+# corner's capacitance scaled as sign-off scales its extraction, so that repair before routing sees
+# the slow corner's wires as sign-off does.
+proc corner_rc {} {
+  global platform corner_scale wire_rc
   source $platform/setRC.tcl
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set layers 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer ohms farads]} {
+      dict set wire_rc $layer [list $ohms $farads]
+      incr layers
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind ohms farads]} {
+      dict set wire_rc $kind [list $ohms $farads]
+    }
+  }
+  if {$layers != 5 || ![dict exists $wire_rc signal] || ![dict exists $wire_rc clock]} {
+    error "load: unexpected wire figures in $platform/setRC.tcl"
+  }
+  foreach corner {slow fast} {
+    set scale [dict get $corner_scale $corner]
+    dict for {name figures} $wire_rc {
+      lassign $figures ohms farads
+      set farads [expr {$farads * $scale}]
+      if {$name in {signal clock}} {
+        set_wire_rc -corner $corner -$name -resistance $ohms -capacitance $farads
+      } else {
+        set_layer_rc -corner $corner -layer $name -resistance $ohms -capacitance $farads
+      }
+    }
+  }
+}
+
+# clock wire estimates from the mean of the given layers, each corner scaled
+proc clock_wire_rc {layers} {
+  global corner_scale wire_rc
+  set ohms 0.0
+  set farads 0.0
+  foreach layer $layers {
+    lassign [dict get $wire_rc $layer] layer_ohms layer_farads
+    set ohms [expr {$ohms + $layer_ohms / [llength $layers]}]
+    set farads [expr {$farads + $layer_farads / [llength $layers]}]
+  }
+  foreach corner {slow fast} {
+    set_wire_rc -corner $corner -clock -resistance $ohms -capacitance [expr {$farads * [dict get $corner_scale $corner]}]
+  }
 }
 
 proc write_stage {name} {

@@ -27,6 +27,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

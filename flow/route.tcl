@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/figures.tcl
+source flow/extract.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -33,6 +34,7 @@ set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 0.03
+move_hold_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_out/congestion_repair.rpt
@@ -61,10 +63,8 @@ place_fill
 write_stage route
 write_sdc -no_timestamp $flow_out/route.sdc
 
-# extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_out/route.spef
-read_spef -corner slow $flow_out/route.spef
-read_spef -corner fast $flow_out/route.spef
+# timing on each corner's extraction
+extract_corners route
 report_figures route
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/route_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/route_paths.rpt

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/bethel_doa/synth.v"
-odb = "build/bethel_doa/mend/final.odb"
-gds = "build/bethel_doa/mend/final.gds"
+odb = "build/bethel_doa/final.odb"
+gds = "build/bethel_doa/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

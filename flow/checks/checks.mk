@@ -4,8 +4,8 @@ CHECKS = flow/checks
 CHECKS_PYTHON ?= python3
 
 # inputs, by stage of the flow
-# the mend stage's folder holds the database of record and its views
-RECORD_OUT ?= $(FLOW_OUT)/mend
+# the database of record and its views
+RECORD_OUT ?= $(FLOW_OUT)
 CHECK_ODB ?= $(RECORD_OUT)/final.odb
 CHECK_SPEF ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_$(corner).spef)
 CHECK_NETLIST ?= $(CHECK_ODB)
