@@ -12,13 +12,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 straps across the core
-# Metal5 runs parallel to the Metal1 rails, so the rails keep their own stacks to TopMetal1 and the
-# straps join only TopMetal1; a connection from the rails to Metal5 finds no crossing and leaves
-# every rail unconnected (PDN-0179). A strap of each net every 75.6 um takes about 5% of the Metal5
-# tracks, where r11 routed 10.5% of them.
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# no Metal5 straps across the core
+# Metal5 runs parallel to the Metal1 rails, so straps there would only join the TopMetal1 straps,
+# and a connection from the rails to Metal5 finds no crossing (PDN-0179). With a strap of each net
+# every 75.6 um, global routing overflowed where signals cross the SRAM stacks on Metal5 (r13).
 
 # sram grid
 # the SRAMs' supply pins run upright on Metal4, so Metal5 straps cross each of them; a pitch of
