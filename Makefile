@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks/checks.mk
 
-.PHONY: all test unit cases lint bench-local signoff-function early signoff record
+.PHONY: all test unit cases lint bench-local unit-sizes unit-sizes-case signoff-function early signoff record
 
 all: test
 
@@ -34,6 +34,23 @@ lint:
 
 bench-local:
 	bash tests/bench/run.sh
+
+# cells, flops and area by unit in the synthesized netlist, with the kit's typical areas
+TYPICAL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,256x48 256x32 64x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib)
+unit-sizes:
+	python3 flow/unit_sizes.py $(FLOW_OUT)/synth.v --liberty $(TYPICAL_LIBERTY)
+
+# the count must fail on a cell that reaches no unit and on totals that differ from the statistics
+UNIT_SIZES_CASES = $(BETHEL_ROOT)/build/work/unit_sizes
+unit-sizes-case:
+	mkdir -p $(UNIT_SIZES_CASES)
+	! python3 flow/unit_sizes.py tests/cases/unit_sizes/dangling.v --stat tests/cases/unit_sizes/stat.txt \
+	  --liberty $(TYPICAL_LIBERTY) > $(UNIT_SIZES_CASES)/dangling.log
+	grep -q "_000003_ (sg13g2_nand2_1) reaches no register" $(UNIT_SIZES_CASES)/dangling.log
+	! python3 flow/unit_sizes.py tests/cases/unit_sizes/miscounted.v --stat tests/cases/unit_sizes/stat.txt \
+	  --liberty $(TYPICAL_LIBERTY) > $(UNIT_SIZES_CASES)/miscounted.log
+	grep -q "2 cells counted, 3 in" $(UNIT_SIZES_CASES)/miscounted.log
 
 # sign-off groups that need only the sources
 signoff-function:
