@@ -304,11 +304,197 @@ The outline is sized for 54% utilization, counting standard cells and SRAMs over
      -
      - 1,881,877
 
-The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide by 3 high, in whole rows and sites, it is 1522.08 x 2290.68 um (3,486,598 um2). Margins of 4.8 um on the west and east and 3.78 um on the south and north give a die 1531.68 um wide and 2298.24 um high, with an area of 3,520,168 um2. The outline is frozen at this size in flow/floorplan.tcl. The west column, 784.48 um wide, leaves 727 um beside it for the logic and the corridor. The estimate made before synthesis, about 1,240 by 1,860 um for about 31,000 cells, is superseded by these figures.
+The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide by 3 high, in whole rows and sites, it is 1522.08 x 2290.68 um (3,486,598 um2). Margins of 4.8 um on the west and east and 3.78 um on the south and north give a die 1531.68 um wide and 2298.24 um high, with an area of 3,520,168 um2. The outline is frozen at this size in flow/floorplan.tcl. The west column, 784.48 um wide, leaves 727 um beside it for the logic and the corridor. The estimate made before synthesis, about 1,240 by 1,860 um for about 31,000 cells, is superseded by these figures. `Unit sizes`_ compares each unit with that estimate.
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
 The synthesis of the database of record (r11, the same netlist as r08 to r10) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair at global route, ECO padding, hold buffers and the closing and mend stages bring the standard cells to 1,490,711 um2, 1.194 times the synthesized area and just over the 1.18 allowed; r09 came to 1,490,056 um2 (1.193). The ECO stage's 2,889 clock pad buffers, repair and diodes account for 37,854 um2 of it, and the closing and mend stages for 655 um2. The utilization is then (407,678 + 1,490,711) / 3,486,598 = 54.4% (flow/checks/utilization.py, r11: 54.45%).
+
+Unit sizes
+----------
+
+The table gives the size of each unit in the synthesized netlist of the database of record (build/bethel_doa/synth.v, from the RTL frozen at 8b5de52), as counted by flow/unit_sizes.py with ``make unit-sizes``. The netlist is flat. Flops, clock gates and SRAMs keep their RTL instance paths, which give their unit, and every other logic cell is counted with the unit of most of the flops, clock gates, SRAMs and output ports that its output reaches through logic. The logic that computes a register's next state therefore goes with that register. Of the 61,971 cells counted by reach, 1,492 reach more than one unit. Areas are the kit's typical Liberty areas, with each flop at the area of the plain flop that synthesis mapped (sg13g2_dfrbpq_1, 48.99 um2). The script fails when a cell has no unit or when its totals differ from the synthesis statistics beside the netlist.
+
+.. list-table:: Synthesized size by unit
+   :header-rows: 1
+   :widths: 30 28 11 10 10 11
+
+   * - unit
+     - instances
+     - cells
+     - flops
+     - flops without reset
+     - area (um2)
+   * - pass-through
+     - u_passthru
+     - 196
+     - 196
+     - 196
+     - 9,602
+   * - core control
+     - u_control, u_core_reset
+     - 243
+     - 76
+     - 0
+     - 5,454
+   * - snapshot buffer
+     - u_buffer
+     - 807
+     - 249
+     - 207
+     - 17,665
+   * - beam MAC
+     - u_beam_mac
+     - 10,190
+     - 2,013
+     - 1,972
+     - 176,678
+   * - QR update, rotator pipeline
+     - u_qr.g_band[0].u_rotator
+     - 21,345
+     - 2,134
+     - 2,078
+     - 285,861
+   * - QR update, band and working factor
+     - the rest of u_qr
+     - 7,801
+     - 1,156
+     - 992
+     - 112,904
+   * - fit, multiply-accumulate
+     - u_fit.u_mac
+     - 12,757
+     - 495
+     - 495
+     - 139,703
+   * - fit, divider
+     - u_fit.u_divider
+     - 2,716
+     - 178
+     - 171
+     - 31,949
+   * - fit, reciprocal square root
+     - u_fit.u_rsqrt
+     - 2,585
+     - 223
+     - 218
+     - 33,576
+   * - fit, iteration, scoring and tables
+     - the rest of u_fit
+     - 11,365
+     - 2,416
+     - 2,215
+     - 193,846
+   * - report
+     - u_report
+     - 218
+     - 70
+     - 0
+     - 4,897
+   * - ring stage
+     - u_ring, u_ring_reset
+     - 1,108
+     - 282
+     - 123
+     - 21,055
+   * - crossings
+     - u_table_receiver, u_status_sender
+     - 222
+     - 87
+     - 75
+     - 5,692
+   * - logic cells
+     -
+     - 71,553
+     - 9,575
+     - 8,742
+     - 1,038,882
+   * - tie cells
+     -
+     - 2
+     -
+     -
+     - 15
+   * - synthesis buffers
+     -
+     - 78,664
+     -
+     -
+     - 738,820
+   * - SRAMs
+     -
+     - 6
+     -
+     -
+     - 407,678
+   * - netlist
+     -
+     - 150,225
+     - 9,575
+     - 8,742
+     - 2,185,394
+
+The cells of a unit include its flops and its clock gates, of which the snapshot buffer has one and the beam MAC, the QR update and the fit two each. ABC leaves the synthesis buffers behind, and the floorplan removes every one of them before it sizes the outline. It then gives each of the 9,766 loads of the two tie nets a tie cell of its own: the reset pins of the 8,742 flops without reset, since every flop of the kit has a reset pin, 992 A_DLY and BIST pins of the SRAMs, 28 constant output ports (rpt_data[63:44], and scan_out until the chains are stitched) and the data inputs of 4 flops. After the floorplan every flop except the nine first stages of the synchronizers is replaced by a scan flop (sg13g2_sdfrbpq_1, 63.50 um2), which adds 138,852 um2. Counted as the outline formula counts them, with every flop at its scan flop's area and the tie cells included, the logic cells come to 1,248,742 um2. The floorplan's own figure of 1,248,839 um2 is taken from the cells' LEF sizes, which are larger than the Liberty area for sg13g2_a22oi_1. These counts differ a little from those of the first synthesis of the frozen RTL quoted under `Outline`_ (71,620 logic cells and 9,773 tie cells), because the synthesis of the database of record keeps the RTL's register encodings and array names.
+
+The estimate made before synthesis sized the macro only as a whole, at about 31,000 cells with two rotator pipelines. These were about 7,000 flops, counted as scan flops of 63.5 um2, and 24,000 other cells of 11 um2 on average, 708,500 um2 in all, and the rotator pipelines were taken as the largest part. For each unit the estimate fixed the structure and the SRAMs, and with them some register counts. The table sets each unit against these. The SRAMs are as estimated, since both figures come from the kit's datasheets.
+
+.. list-table:: Units against the estimate before synthesis
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - unit
+     - estimate
+     - difference and reason
+   * - pass-through
+     - two 98-bit registers without reset, 196 flops
+     - None, since the unit is exactly these registers.
+   * - core control
+     - no figure of its own
+     - The core's copy of the configuration takes 54 of its 76 flops, and the timer and the control states need few cells.
+   * - snapshot buffer
+     - the 256x48 SRAM (70,850 um2) and the intake control
+     - The single-port SRAM takes each beat as two words between the MAC's reads, so 192 of the 249 flops hold the beat and the SRAM's write and read data.
+   * - beam MAC
+     - the 256x32 SRAM (49,488 um2), a 12x16 complex multiplier in two or three stages and eight accumulators
+     - The multiplier has five stages, each beam sum circulates through a six-stage chain to return every eighth cycle, and the finished beams are staged for the QR update, which brings the unit to 2,013 flops and 10,190 cells.
+   * - QR update, rotator pipeline
+     - two pipelines, each of 20 stages of four 26-bit lanes (2,080 flops) with one 26-bit add or subtract per lane and stage
+     - One pipeline was built, since two would have brought the macro near 100,000 logic cells (runs/r01_rotators.rst), and that one has 19,211 logic cells besides its 2,134 flops, about 300 for each of its 64 lane stages with the gain stages included.
+   * - QR update, band and working factor
+     - the 64x64 working factor (50,489 um2) and the control of the fold
+     - The band keeps the eight samples and the eight factor entries of the current row in registers between passes (800 flops), so the unit has 1,156 flops and 7,801 cells.
+   * - fit, multiply-accumulate
+     - one 24x16 complex multiplier in two or three stages
+     - It multiplies 24 by 17 bits into a 46-bit accumulator held twice, from Booth rows, compressors and prefix adders written out gate by gate to close 144 MHz (runs/r03_fit_pipelining.rst), which takes 12,757 cells.
+   * - fit, divider
+     - a sequential divider for the interpolation
+     - It also forms the curvature and slope from three 33-bit scores, and it decides one of nine quotient bits a cycle with the next trial formed for both outcomes, which takes 2,716 cells.
+   * - fit, reciprocal square root
+     - a sequential reciprocal square root
+     - It decides one bit a cycle on 46-bit terms, with the next step's sum formed for both outcomes so that a step needs a single subtraction, which takes 2,585 cells.
+   * - fit, iteration, scoring and tables
+     - the subspace U in registers (512 flops), the scoring and interpolation, the 64x64 published factor and the two 256x64 angle tables (236,849 um2)
+     - Besides U it keeps the working columns W and V in registers (768 flops) and the read data of the tables and the factor (176 flops), which brings it to 2,416 flops and 11,365 cells.
+   * - report
+     - the 64-bit valid/ready register, 65 flops
+     - Only 44 data bits are flops, since the 20 reserved bits are constant, and the unit adds the next sequence number and a 16-bit count of dropped reports, 70 flops in all.
+   * - ring stage
+     - the byte-wide ring stage with the configuration and status registers
+     - Its 282 flops are mainly the configuration (55), the packet's address and data (48), the read word (32), four 16-bit status counters (64) and the table write held for the crossing (43).
+   * - crossings
+     - four-phase handshakes for table writes and status counts
+     - The core side holds the table write (43 flops) and the status word (32 flops) for the handshakes, 87 flops in all.
+   * - tie cells
+     - none
+     - Every flop of the kit has a reset pin, so the floorplan brings the tie cells to 9,766 (70,878 um2), 8,742 of them on the resets of flops without reset.
+   * - synthesis buffers
+     - none
+     - ABC leaves 78,664 buffers (738,820 um2), which the floorplan removes.
+   * - logic cells
+     - about 31,000 cells, 7,000 of them flops, 708,500 um2 with scan flops
+     - The netlist has 71,553 logic cells with 9,575 flops, 2.3 times the estimate, while the cells other than flops average 9.2 um2 against the 11 um2 estimated.
+
+The QR update and the fit come to 29,146 and 29,423 logic cells, 41% of the total each, and the beam MAC to 10,190. The rotator pipeline is thus the largest single unit, but the fit, with its four-product multiplier pipelined for 144 MHz and its columns held in registers, is as large as the whole QR update.
 
 Port budgets
 ------------
