@@ -48,12 +48,19 @@ $(STAMPS)/gds.md5: $(MEND_OUT)/final.odb $(BACKEND_TCL)/stream.py
 $(MEND_OUT)/final.gds: $(STAMPS)/gds.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(MEND_OUT) klayout -zz -r flow/stream.py > $(MEND_OUT)/stream.log 2>&1
 
-# views, one session a corner
+# views, one session a corner, then one a mode for the constraints on every corner's SPEF
 VIEW_CORNERS = slow typical fast
-$(STAMPS)/views.md5: $(MEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/kit.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC)
+VIEW_MODES = func shift
+$(STAMPS)/views.md5: $(MEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/view_constraints.tcl \
+  $(BACKEND_TCL)/kit.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC) $(BACKEND_ROOT)/constraints/shift.sdc
 $(MEND_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(MEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
 	  -threads $(BACKEND_THREADS) -log $(MEND_OUT)/views_$*.log flow/views.tcl
+# the flow's own SDC, handed off before the modes were, leaves the folder
+$(MEND_OUT)/views/bethel_doa_%.sdc: $(STAMPS)/views.md5 $(foreach corner,$(VIEW_CORNERS),$(MEND_OUT)/views/bethel_doa_$(corner).lib)
+	rm -f $(MEND_OUT)/views/bethel_doa.sdc
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(MEND_OUT) VIEW_MODE=$* openroad -exit -no_splash \
+	  -threads $(BACKEND_THREADS) -log $(MEND_OUT)/views_$*.log flow/view_constraints.tcl
 
 .PHONY: cts route eco closing mend final views
 cts: $(BACKEND_OUT)/cts.odb
@@ -62,4 +69,5 @@ eco: $(BACKEND_OUT)/final.odb
 closing: $(CLOSING_OUT)/final.odb
 mend: $(MEND_OUT)/final.odb
 final: $(MEND_OUT)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(MEND_OUT)/views/bethel_doa_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(MEND_OUT)/views/bethel_doa_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(MEND_OUT)/views/bethel_doa_$(mode).sdc)

@@ -56,5 +56,4 @@ write_timing_model -library_name bethel_doa_$corner -cell_name bethel_doa $views
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/bethel_doa.lef
   write_verilog $views/bethel_doa.v
-  file copy -force $flow_out/final.sdc $views/bethel_doa.sdc
 }
