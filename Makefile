@@ -61,7 +61,11 @@ early: $(FLOW_OUT)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.odb
 
 # the test command of the README: what CI runs on every landing
-test: unit signoff-function place early check-floorplan
+# the unit benches and the sign-off groups need only the sources, so they run beside the flow, which keeps its
+# own thread count; each job's output is printed whole when the job ends
+TEST_JOBS ?= 4
+test:
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target place unit signoff-function early check-floorplan
 
 # full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
 # the checks run even when the command fails, and the target then fails with it
