@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks/checks.mk
 
-.PHONY: all test unit cases lint bench-local unit-sizes unit-sizes-case signoff-function early signoff record
+.PHONY: all test test-sources unit cases lint bench-local unit-sizes unit-sizes-case signoff-function early signoff record
 
 all: test
 
@@ -61,11 +61,14 @@ early: $(FLOW_OUT)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.odb
 
 # the test command of the README: what CI runs on every landing
-# the unit benches and the sign-off groups need only the sources, so they run beside the flow, which keeps its
-# own thread count; each job's output is printed whole when the job ends
+# the unit benches and the sign-off groups need only the sources, so they run beside the flow at a lower priority,
+# since the flow's stages set the time of the test
 TEST_JOBS ?= 4
 test:
-	$(MAKE) -j $(TEST_JOBS) --output-sync=target place unit signoff-function early check-floorplan
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target place early check-floorplan test-sources
+
+test-sources:
+	nice -n 10 $(MAKE) unit signoff-function
 
 # full sign-off from a clean checkout: every stage to GDS, the views, the command and the own checks
 # the checks run even when the command fails, and the target then fails with it
