@@ -14,12 +14,15 @@ CHECK_LEF ?= $(RECORD_OUT)/views/bethel_doa.lef
 CHECK_GDS ?= $(RECORD_OUT)/final.gds
 CHECK_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_$(corner).lib)
 CHECK_SPEF_ARGS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+CHECK_DEF ?= $(RECORD_OUT)/final.def
+CHECK_VIEW_NETLIST ?= $(RECORD_OUT)/views/bethel_doa.v
+CHECK_SDC ?= $(foreach mode,func shift,$(mode)=$(RECORD_OUT)/views/bethel_doa_$(mode).sdc)
 
 .PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
-  check-abutment check-array-decks check-models check-bad-inputs
+  check-abutment check-array-decks check-models check-views check-bad-inputs
 
 checks: check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
-  check-abutment check-array-decks check-models
+  check-abutment check-array-decks check-models check-views
 
 check-clock-tree:
 	$(CHECKS_PYTHON) $(CHECKS)/clock_tree.py $(CHECK_ODB) $(CHECK_SPEF_ARGS)
@@ -44,6 +47,10 @@ check-array-decks:
 
 check-models:
 	$(CHECKS_PYTHON) $(CHECKS)/model_vs_flat.py $(CHECK_NETLIST) --models $(CHECK_MODELS) $(CHECK_SPEF_ARGS)
+
+check-views:
+	$(CHECKS_PYTHON) $(CHECKS)/views.py $(CHECK_LEF) --gds $(CHECK_GDS) --def $(CHECK_DEF) \
+	  --netlist $(CHECK_VIEW_NETLIST) --sdc $(CHECK_SDC)
 
 check-bad-inputs:
 	bash tests/checks/run_bad_inputs.sh

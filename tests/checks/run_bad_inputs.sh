@@ -40,6 +40,8 @@ ${PYTHON_EXE:-python3} tests/checks/make_test_gds.py tests/cases/array_decks/off
   || { echo "cannot build the test layout"; exit 2; }
 ${PYTHON_EXE:-python3} tests/checks/make_lvs_gds.py tests/cases/array_decks/buffer_row.txt "$work/buffer_row.gds" \
   || { echo "cannot build the test layout"; exit 2; }
+${PYTHON_EXE:-python3} tests/checks/make_views_case.py --gds "$work/bad_macro.gds" \
+  || { echo "cannot build the test layout"; exit 2; }
 
 expect clock_tree "insertion delay" \
   python3 flow/checks/clock_tree.py "$work/slow_tree.odb" --sdc tests/cases/clock_tree/slow_tree.sdc
@@ -70,6 +72,18 @@ expect array_decks "LVS: Netlists do not match" \
 expect model_vs_flat "q setup slack" \
   python3 flow/checks/model_vs_flat.py tests/cases/clock_tree/slow_tree.v --top slow_tree --sdc tests/cases/model_vs_flat/slow_tree.sdc \
     --models tests/cases/model_vs_flat/slow_tree_early_output.lib
+# one defect for each rule, all seen in the same run
+expect views "strm_in_data\[5\] at y" \
+  ${PYTHON_EXE:-python3} flow/checks/views.py tests/cases/views/bad_macro.lef --gds "$work/bad_macro.gds" \
+    --def tests/cases/views/bad_macro.def --netlist tests/cases/scan_shift/broken_chains.v \
+    --sdc func=constraints/func.sdc shift=tests/cases/views/shift_unscanned.sdc
+for miss in "rpt_data\[3\] centred at" "supply pin VSS on Metal5" "obstruction on Metal2" \
+    "ring_in_frame has no GDS label" "func: func.sdc line 2 reads another file" "shift: .* missing from the view"; do
+  if ! grep -q "^miss: $miss" "$work/views.out"; then
+    echo "views: no miss '$miss' on its bad input, log $work/views.out"
+    errors=$((errors + 1))
+  fi
+done
 
 echo "$errors unexpected results"
 [ $errors -eq 0 ]
