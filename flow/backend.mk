@@ -28,16 +28,24 @@ $(STAMPS)/gds.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/stream.py
 $(BACKEND_OUT)/final.gds: $(STAMPS)/gds.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) klayout -zz -r flow/stream.py > $(BACKEND_OUT)/stream.log 2>&1
 
-# views, one session a corner
+# views, one session a corner, then one a mode for the constraints on every corner's SPEF
 VIEW_CORNERS = slow typical fast
-$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/kit.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC)
+VIEW_MODES = func shift
+$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/view_constraints.tcl \
+  $(BACKEND_TCL)/kit.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC) $(BACKEND_ROOT)/constraints/shift.sdc
 $(BACKEND_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \
 	  -threads $(BACKEND_THREADS) -log $(BACKEND_OUT)/views_$*.log flow/views.tcl
+# the flow's own SDC, handed off before the modes were, leaves the folder
+$(BACKEND_OUT)/views/bethel_doa_%.sdc: $(STAMPS)/views.md5 $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib)
+	rm -f $(BACKEND_OUT)/views/bethel_doa.sdc
+	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_MODE=$* openroad -exit -no_splash \
+	  -threads $(BACKEND_THREADS) -log $(BACKEND_OUT)/views_$*.log flow/view_constraints.tcl
 
 .PHONY: cts route eco final views
 cts: $(BACKEND_OUT)/cts.odb
 route: $(BACKEND_OUT)/route.odb
 eco: $(BACKEND_OUT)/final.odb
 final: $(BACKEND_OUT)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_OUT)/views/bethel_doa_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BACKEND_OUT)/views/bethel_doa_$(mode).sdc)
