@@ -30,7 +30,9 @@ proc cell_state {inst} {
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+  if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    dict set before [$inst getName] [cell_state $inst]
+  }
 }
 
 remove_fillers
@@ -178,7 +180,7 @@ proc route_changed {} {
 }
 route_changed
 
-# antennas on the new wires, diodes for up to two rounds
+# antennas on the new wires, diodes for up to three rounds
 for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $flow_out/eco_antenna_$round.rpt]
   if {![string is integer -strict $violations]} {
@@ -188,8 +190,8 @@ for {set round 1} {1} {incr round} {
   if {$violations == 0} {
     break
   }
-  if {$round > 2} {
-    error "eco: $violations nets over the antenna ratio after two rounds of diodes"
+  if {$round > 3} {
+    error "eco: $violations nets over the antenna ratio after three rounds of diodes"
   }
   repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
   route_changed

@@ -123,7 +123,12 @@ proc move_hold_buffers {} {
     set loads 0
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] load_x load_y
+        # an SRAM load counts by its pin, since its origin is a corner of the macro
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lassign [$iterm getAvgXY] found load_x load_y
+        } else {
+          lassign [[$iterm getInst] getLocation] load_x load_y
+        }
         incr x $load_x
         incr y $load_y
         incr loads

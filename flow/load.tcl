@@ -63,6 +63,12 @@ proc corner_rc {} {
   }
 }
 
+# the platform's nominal figures at every corner
+proc nominal_rc {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
 # clock wire estimates from the mean of the given layers, each corner scaled
 proc clock_wire_rc {layers} {
   global corner_scale wire_rc

@@ -15,7 +15,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # no Metal5 straps across the core
 # Metal5 runs parallel to the Metal1 rails, so straps there would only join the TopMetal1 straps,
 # and a connection from the rails to Metal5 finds no crossing (PDN-0179). With a strap of each net
-# every 75.6 um, global routing overflowed where signals cross the SRAM stacks on Metal5 (r13).
+# every 75.6 um, global routing of the same placement left 467 gcells over capacity instead of 216,
+# at the channels of the SRAM stack (r13), while the drop without them is 0.11% of the supply (r11).
 
 # sram grid
 # the SRAMs' supply pins run upright on Metal4, so Metal5 straps cross each of them; a pitch of

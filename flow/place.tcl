@@ -6,7 +6,12 @@ set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # global placement
+# The placer weights its nets by timing on the platform's nominal figures: on each corner's scaled
+# ones it drew the fit's table read data north round the SRAM stack, and global routing then
+# overflowed there (r13). Repair from here on times each corner as sign-off does.
+nominal_rc
 global_placement -timing_driven -density 0.60
+corner_rc
 write_stage global
 
 source flow/scan_chains.tcl
