@@ -19,7 +19,7 @@ CHECK_VIEW_NETLIST ?= $(RECORD_OUT)/views/bethel_doa.v
 CHECK_SDC ?= $(foreach mode,func shift,$(mode)=$(RECORD_OUT)/views/bethel_doa_$(mode).sdc)
 
 .PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
-  check-abutment check-array-decks check-models check-views check-bad-inputs
+  check-abutment check-array-decks check-models check-views check-bad-inputs gatesim-views
 
 checks: check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
   check-abutment check-array-decks check-models check-views
@@ -51,6 +51,11 @@ check-models:
 check-views:
 	$(CHECKS_PYTHON) $(CHECKS)/views.py $(CHECK_LEF) --gds $(CHECK_GDS) --def $(CHECK_DEF) \
 	  --netlist $(CHECK_VIEW_NETLIST) --sdc $(CHECK_SDC)
+
+# the top-level testbench on the hand-off netlist, short runs only
+GATESIM_TESTS ?= idle
+gatesim-views:
+	$(CHECKS_PYTHON) $(CHECKS)/gatesim_views.py $(CHECK_VIEW_NETLIST) --tests $(GATESIM_TESTS)
 
 check-bad-inputs:
 	bash tests/checks/run_bad_inputs.sh

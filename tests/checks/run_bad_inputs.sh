@@ -84,6 +84,9 @@ for miss in "rpt_data\[3\] centred at" "supply pin VSS on Metal5" "obstruction o
     errors=$((errors + 1))
   fi
 done
+# pass-through outputs tied to 0
+expect gatesim_views "test=idle" \
+  python3 flow/checks/gatesim_views.py tests/cases/scan_shift/broken_chains.v --tests idle
 
 echo "$errors unexpected results"
 [ $errors -eq 0 ]
