@@ -87,7 +87,68 @@ Clocks and resets
 
 Every instance needs ck_core at 144 MHz and ck_ring at 25 MHz on its south pins, asynchronous to each other. In shift mode both run at 25 MHz from the tester. The four instances are identical, so their insertion delays are equal at a given corner apart from on-chip variation, and the chip must balance its own tree to their ck_core pins. The port budgets leave each hop between neighbours 0.45 ns of the period for clock skew and uncertainty in the setup direction and 0.3 ns in the hold direction, as derived in the specification. The chip's skew between the ck_core pins of neighbouring instances, together with the variation of their insertion delays, must stay within these margins at every corner. The hold margin applies equally to ck_ring on the ring hop.
 
-rst_core_n and rst_ring_n can be asserted at any time, alone or together, and need not be synchronous to anything. The macro releases each through two stages of its own clock. A reset of either domain alone is safe in the middle of traffic, and its effect is given in the interface document. scan_mode and scan_en must be 0 in functional operation. In shift mode the reset pins drive the registers directly.
+rst_core_n and rst_ring_n can be asserted at any time, alone or together, and need not be synchronous to anything. The macro releases each through two stages of its own clock. A reset of either domain alone is safe in the middle of traffic, and its effect is given in the interface document. In functional operation each reset pin is timed only to its synchronizer, within one ck_core period (6.944 ns) and with no hold or removal check, so the chip's reset network needs no timing relation to either clock.
+
+Clock insertion
+---------------
+
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, over all sinks, in the routed database of record of run r11. Each corner is timed in an OpenROAD session of its own with that corner's SPEF from the views. The figures carry no derates, since the chip applies its own. The pin is driven with the slew of an sg13g2_buf_4 into the pin's wire, the driver that the macro's constraints assume, but the delay of that buffer is not counted. The mean is the arrival from which the port budgets are counted. The Liberty models carry the same minimum and maximum on each clock pin as min_clock_tree_path and max_clock_tree_path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 19 19 20
+
+   * - corner
+     - clock
+     - sinks
+     - minimum (ns)
+     - mean (ns)
+     - maximum (ns)
+   * - slow
+     - ck_core
+     - 9,299
+     - 2.045
+     - 2.432
+     - 2.601
+   * - slow
+     - ck_ring
+     - 282
+     - 0.666
+     - 0.694
+     - 0.830
+   * - typical
+     - ck_core
+     - 9,299
+     - 1.299
+     - 1.561
+     - 1.677
+   * - typical
+     - ck_ring
+     - 282
+     - 0.446
+     - 0.468
+     - 0.567
+   * - fast
+     - ck_core
+     - 9,299
+     - 0.886 (SRAM view at -55 C)
+     - 1.073 (SRAM view at -55 C)
+     - 1.172 (SRAM view at -55 C)
+   * - fast
+     - ck_ring
+     - 282
+     - 0.322
+     - 0.341
+     - 0.415
+
+The sinks of ck_core include the clock pins of the six SRAMs, and clock gates are not counted as sinks. flow/report_clock_insertion.tcl gives these figures, and `make clock-insertion` runs it at the three corners after the views and writes build/bethel_doa/mend/clock_insertion_CORNER.rpt. It must be run again whenever the database of record changes. flow/checks/clock_tree.py, which holds ck_core to its limits of 2.7 ns and 0.6 ns, counts from the input of the sg13g2_buf_4 instead and so reads about 25 ps more (2.625 ns at slow).
+
+The kit has no SRAM Liberty view at -40 C, so the fast corner times the SRAMs on their -55 C view next to the cells' -40 C view. This holds in the flow, in sign-off, in the fast Liberty model and in the figures of this document. Every fast-corner figure of a path that starts or ends at an SRAM, the SRAM clock pins among the sinks above included, rests on that view.
+
+Scan
+----
+
+For scan shift the tester holds scan_mode and scan_en at 1 and runs both clocks at 25 MHz. scan_mode then passes rst_core_n and rst_ring_n straight to the registers, so that the tester controls every reset, and scan_en puts every register but the first stage of each synchronizer on its chain and opens every clock gate. Each instance has eight chains, and bit i of scan_in and scan_out belongs to chain i. Chains 0 to 6 shift on ck_core and chain 7 on ck_ring, and their lengths are given in the specification. In shift mode every data port, the reset pins included, is budgeted at half of the 40 ns period against its own clock. Capture is not a timed mode of the macro, and no constraints are handed off for it. In functional operation scan_mode and scan_en must be held at 0, which the func constraints state by case analysis.
 
 Latency
 -------
@@ -99,12 +160,62 @@ The ring controller addresses instance n with hop n+1 and all four instances wit
 Views
 -----
 
-flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/mend/views: the abstract LEF, the netlist, the SDC and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model written in a session of its own. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. On r11 the models agree with flat timing of the routed netlist within 32.6 ps at slow, 24.0 ps at typical and 20.4 ps at fast on every port path (flow/checks/model_vs_flat.py; r09: 30.0 ps at slow). On r09 the largest error was on ports timed by ck_ring (scan_in[7] and scan_out[7]), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
+flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/mend/views: the abstract LEF, the netlist and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model written in a session of its own. flow/view_constraints.tcl then writes one SDC for each mode, bethel_doa_func.sdc and bethel_doa_shift.sdc. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. On r11 the models agree with flat timing of the routed netlist within 32.6 ps at slow, 24.0 ps at typical and 20.4 ps at fast on every port path (flow/checks/model_vs_flat.py; r09: 30.0 ps at slow). On r09 the largest error was on ports timed by ck_ring (scan_in[7] and scan_out[7]), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole die, so the chip connects to the macro only at its pins and crosses it on TopMetal2 alone.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is read from constraints/func.sdc or constraints/shift.sdc by OpenSTA in a session that holds every corner's SPEF, and written back with write_sdc. It therefore stands alone. It sources no other file and names no file of the repository, and it is read with the hand-off netlist, whose register names it uses. The flow's own SDC (final.sdc), which leaves scan_en free so that repair sees the shift paths, is not a view. The table compares each hand-off SDC with its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - constraint
+     - source
+     - hand-off SDC
+   * - clocks
+     - ck_core at 6.944 ns in func and 40 ns in shift, ck_ring at 40 ns, uncertainty 0.2 ns for setup and 0.05 ns for hold
+     - the same
+   * - propagation
+     - clocks propagated once the tree is built
+     - both clocks propagated
+   * - case analysis
+     - scan_mode and scan_en at 0 in func and at 1 in shift
+     - the same
+   * - derates
+     - 0.95 early and 1.05 late
+     - the same
+   * - drivers and loads
+     - sg13g2_buf_4 on every input, 10 fF on every output and 20 fF on the report
+     - the same, one command for each port
+   * - port delays
+     - counted from the mean clock arrival at the registers, through the at_mean_arrival procedure of the sign-off command's installation
+     - counted from one named register of each clock, the one nearest the mean at all three corners
+   * - exceptions
+     - crossings and, in func, the reset pins bounded to 6.944 ns without a hold check
+     - the same, without the comments that give their reasons
+
+On r11 the reference registers are u_qr.g_band[0].u_rotator.stage_ya[4][17]$_DFF_P_ for ck_core and u_ring.cfg_weight0[12]$_DFFE_PN0P_ for ck_ring in both modes. Sign-off chooses its reference at each corner separately, so its choice can be another register near the mean. The written reasons for the exceptions stay in the source constraints.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r11 the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
+
+`make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On r11 the idle test passes on the hand-off netlist with its 7,921 checks in 6,746 ck_core cycles, the same counts as on the RTL. The build takes about ten minutes and the run about 20 s. The other tests of the testbench were not run on this netlist, and Icarus cannot compile the testbench.
+
+Sign-off reports
+----------------
+
+`make signoff` runs the sign-off command on signoff/bethel_doa.toml and leaves its reports in build/signoff/bethel_doa/. There, report.json holds the verdict, the figures and the items of every check, and each tool's script, command line and log stand beside it, with the timing of each mode and corner under timing/MODE/CORNER/. Every run empties the folder first. The project's own checks, which `make signoff` runs afterwards, keep their work in build/checks/. In a working checkout build/ is a link into the machine's build cache, so none of this is part of the repository.
 
 What the chip provides
 ----------------------
 
-* ck_core and ck_ring to every instance, with the neighbour skew held within the hop margins above.
+* ck_core and ck_ring to every instance, with a tree balanced to the insertion delays above and the neighbour skew held within the hop margins.
 * The element stream from the front end on the west pins of instance 0 with beats at least four cycles apart and no more than one snapshot per 256 cycles on average, and a ring controller on the same edge, both meeting the macro's port budgets of 3.5 ns and 20 ns.
 * A receiver for the ring at the east pins of instance 3 and, if the stream is used further, for the stream.
 * For each instance, a receiver for the 64-bit report with rpt_ready driven from a register, meeting the 3.8 ns budget on both sides of the die.

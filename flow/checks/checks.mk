@@ -19,7 +19,7 @@ CHECK_VIEW_NETLIST ?= $(RECORD_OUT)/views/bethel_doa.v
 CHECK_SDC ?= $(foreach mode,func shift,$(mode)=$(RECORD_OUT)/views/bethel_doa_$(mode).sdc)
 
 .PHONY: checks check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
-  check-abutment check-array-decks check-models check-views check-bad-inputs gatesim-views
+  check-abutment check-array-decks check-models check-views check-bad-inputs gatesim-views clock-insertion
 
 checks: check-clock-tree check-utilization check-idle-power check-four-state check-scan-shift \
   check-abutment check-array-decks check-models check-views
@@ -56,6 +56,14 @@ check-views:
 GATESIM_TESTS ?= idle
 gatesim-views:
 	$(CHECKS_PYTHON) $(CHECKS)/gatesim_views.py $(CHECK_VIEW_NETLIST) --tests $(GATESIM_TESTS)
+
+# insertion delays of the integration notes, one corner a session
+clock-insertion: views
+	set -e; for corner in slow typical fast; do \
+	  FLOW_OUT=$(abspath $(RECORD_OUT)) INSERTION_CORNER=$$corner openroad -exit -no_splash -threads 4 \
+	    -log $(RECORD_OUT)/clock_insertion_$$corner.log flow/report_clock_insertion.tcl; \
+	done
+	cat $(foreach corner,slow typical fast,$(RECORD_OUT)/clock_insertion_$(corner).rpt)
 
 check-bad-inputs:
 	bash tests/checks/run_bad_inputs.sh
