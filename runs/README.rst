@@ -157,5 +157,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets, no open net
      - 98,209
      - 1,490,711
+   * - ci_time: make test from a fresh clone on 8 CPUs, 770 s serially and 433 s with the sources half beside the flow at nice 10 (placed database unchanged)
+     - 8b5de52
+     - placement, early sign-off, floorplan check
+     - +0.107
+     - 0
+     - -0.600
+     - -
+     - -
+     - 90,707
+     - 1,324,262
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst.
