@@ -17,11 +17,14 @@ $(STAMPS)/route.md5: $(BACKEND_OUT)/cts.odb $(BACKEND_TCL)/route.tcl $(BACKEND_T
 $(BACKEND_OUT)/route.odb: $(STAMPS)/route.md5
 	$(BACKEND_RUN) -log $(BACKEND_OUT)/route.log flow/route.tcl
 
-# the one ECO stage on the routed database and each corner's extraction: the database of record
+# the one ECO stage on the routed database, in two rounds on each corner's extraction: the database of record
 $(STAMPS)/final.md5: $(BACKEND_OUT)/route.odb $(BACKEND_TCL)/eco.tcl $(BACKEND_TCL)/extract.tcl \
   $(BACKEND_TCL)/sram_pins.tcl $(BACKEND_TCL)/clock_balance.tcl $(BACKEND_TCL)/figures.tcl $(BACKEND_COMMON) $(FLOW_SDC)
 $(BACKEND_OUT)/final.odb: $(STAMPS)/final.md5
-	$(BACKEND_RUN) -log $(BACKEND_OUT)/eco.log flow/eco.tcl
+	cd $(BACKEND_ROOT) && ECO_ROUND=1 FLOW_OUT=$(BACKEND_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS) \
+	  -log $(BACKEND_OUT)/eco_1.log flow/eco.tcl
+	cd $(BACKEND_ROOT) && ECO_ROUND=2 FLOW_OUT=$(BACKEND_OUT) openroad -exit -no_splash -threads $(BACKEND_THREADS) \
+	  -log $(BACKEND_OUT)/eco_2.log flow/eco.tcl
 
 # layout with the cells' and SRAMs' own GDS
 $(STAMPS)/gds.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/stream.py

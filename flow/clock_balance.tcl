@@ -110,7 +110,8 @@ proc balance_branches {estimate {limit 100.0}} {
 
 # late branches
 # a branch whose latest sink is past the limit loses pad buffers from the end of its pad chain,
-# nearest its tap; the loads move to the previous net, whose wires are routed again
+# nearest its tap, as long as its earliest sink stays after the floor; the loads move to the previous
+# net, whose wires are routed again
 proc remove_clock_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
@@ -127,14 +128,16 @@ proc remove_clock_buffer {inst} {
   }
 }
 
-proc trim_branches {limit} {
+proc trim_branches {limit {floor 0.0}} {
   global pad_step
   set block [ord::get_db_block]
   dict for {name figures} [branch_latency] {
     lassign $figures early late
-    # the first pad hangs on the trunk net, which is never rerouted, so it stays
+    # the first pad hangs on the trunk net, which is never rerouted, so it stays; no branch's earliest
+    # sink is brought ahead of the floor
     set pads [llength [get_cells -quiet clock_${name}_pad_*]]
     set count [expr {min($pads - 1, max(0, int(ceil(($late - $limit) / $pad_step))))}]
+    set count [expr {min($count, max(0, int(floor(($early - $floor) / $pad_step))))}]
     if {$count <= 0} {
       continue
     }

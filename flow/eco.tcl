@@ -1,7 +1,16 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/extract.tcl
-read_stage route
+
+# rounds
+# The first round edits the route stage's database and routes the changed nets; their new wires can
+# move hold by a few ps at the pins they reach (r13: three scan inputs from +0.05 to -0.03 ns), so a
+# second round repairs what the first round's extraction shows and routes again only if it edits.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [dict get {1 route 2 eco_1} $eco_round]
+set eco_output [dict get {1 eco_1 2 final} $eco_round]
+set tag eco_$eco_round
+read_stage $eco_input
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
@@ -10,13 +19,13 @@ set block [ord::get_db_block]
 source flow/clock_balance.tcl
 source flow/sram_pins.tcl
 
-# each corner's extraction from the route stage
-read_spef -corner slow $flow_out/route_slow.spef
-read_spef -corner fast $flow_out/route_fast.spef
-report_figures eco_before
-report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths_before.rpt
-report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical_before.rpt
+# each corner's extraction of the stage before
+read_spef -corner slow $flow_out/${eco_input}_slow.spef
+read_spef -corner fast $flow_out/${eco_input}_fast.spef
+report_figures ${tag}_before
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/${tag}_paths_before.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/${tag}_paths_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/${tag}_electrical_before.rpt
 
 # cells as routed
 # the connections count too, since pin swapping changes them on cells that neither move nor resize
@@ -38,26 +47,119 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# clock balance
-# The tree stage balanced the leaves on placement estimates. Here late branches lose pad buffers, to
-# 0.15 ns under the 2.7 ns limit, and only leaves more than 0.35 ns ahead of the latest one get pads,
-# which holds the skew to about 0.45 ns against the limit of 0.6 ns.
-set clock_limit 2.55
-trim_branches $clock_limit
-balance_leaves {} $clock_limit 0 0.35
+# leaves across an SRAM
+# The tree builder clusters registers without regard to the SRAMs, and a leaf whose registers lie on
+# both sides of the SRAM stack drives a routed wire round it (r13: clkbuf_4_14__f_clock_gated_2_out_regs,
+# 0.186 pF, 0.86 ns). A leaf with a clock pin over 0.15 ns at slow is split at the widest gap
+# between its registers, along their longer extent, and a twin on the same input net takes the group
+# farther from it, at that group's centre.
+foreach entry [tree_buffers] {
+  lassign $entry leaf output
+  if {[$output getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set loads {}
+  set slow_pin 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[tree_cell [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set loads {}
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > 0.15} {
+      set slow_pin 1
+    }
+  }
+  if {!$slow_pin || [llength $loads] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set gap 0
+  set cut 1
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set step [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set low [lrange $loads 0 [expr {$cut - 1}]]
+  set high [lrange $loads $cut end]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set leaf_position [expr {$axis == 1 ? $leaf_x : $leaf_y}]
+  set far [expr {abs([lindex $low 0 $axis] - $leaf_position) > abs([lindex $high end $axis] - $leaf_position) ? $low : $high}]
+  set moved {}
+  set x 0
+  set y 0
+  foreach load $far {
+    lappend moved [lindex $load 0]
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  set count [llength $far]
+  clock_buffer [$leaf getName]_twin [[$leaf findITerm A] getNet] $moved [microns [expr {$x / $count}]] \
+    [microns [expr {$y / $count}]] [[$leaf getMaster] getName]
+  puts "eco: [$leaf getName] split, [llength $moved] of [llength $loads] registers to [$leaf getName]_twin"
+}
+
+# fanout over the library's limit
+# a twin of the first round adds a load to its leaf's driver (r13: two drivers of the factor SRAM's
+# gated tree at 9), so the second round splits any tree buffer over eight loads as the tree stage does
+if {$eco_round == 2} {
+  split_fanout 8
+}
 
 # weak clock drivers
-# a tree buffer under buf_8 whose edge is over 0.3 ns at slow becomes a buf_8
+# A tree buffer whose edge is over 0.15 ns at slow goes up in size, to buf_16 at most, before the
+# tree is balanced: in r13 a leaf sized down to a buf_8 on placement estimates drove 0.186 pF of
+# routed wire with a 0.194 ns edge, 0.86 ns late, and trimming its branch for it made the rest of the
+# branch 0.7 ns early.
 foreach inst [$block getInsts] {
-  if {![regexp {^(clock_|clkbuf_)} [$inst getName]]
-      || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+  if {![regexp {^(clock_|clkbuf_)} [$inst getName]]} {
     continue
   }
   set slew [get_property [get_pins [$inst getName]/X] slew_max]
-  if {$slew > 0.3} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    puts "eco: [$inst getName] at [format %.3f $slew] ns becomes a buf_8"
+  set master [[$inst getMaster] getName]
+  while {$slew > 0.15 && [dict exists {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} $master]} {
+    set master [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} $master]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: [$inst getName] at [format %.3f $slew] ns becomes a [string range $master 7 end]"
+    set slew [get_property [get_pins [$inst getName]/X] slew_max]
   }
+}
+
+# clock balance
+# The tree stage balanced the leaves on placement estimates. Here late branches lose pad buffers, to
+# 0.15 ns under the 2.7 ns limit, and only leaves more than 0.35 ns ahead of the latest one get pads,
+# which holds the skew to about 0.45 ns against the limit of 0.6 ns. An edit of the tree leaves its
+# nets without parasitics until the round's extraction, so the second round balances what the first
+# one's wires show.
+set clock_limit 2.55
+trim_branches $clock_limit [expr {$clock_limit - 0.45}]
+balance_leaves {} $clock_limit 0 0.35
+
+# SRAM clocks
+# The SRAMs' clocks are set on the first round's extraction, once the leaves have settled: each waits
+# for its earliest register, but no later than 0.5 ns ahead of the latest sink (r13's first round:
+# the snapshot buffer's SRAM at 1.735 ns against 2.451 ns)
+if {$eco_round == 2} {
+  set latest 0.0
+  dict for {pin arrival} [sink_arrivals] {
+    set latest [expr {max($latest, $arrival)}]
+  }
+  balance_srams [expr {max($clock_limit - 0.35, $latest - 0.5)}]
 }
 
 # SRAM inputs near their limit
@@ -160,56 +262,62 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_out/eco_congestion.rpt
-write_stage eco_placed
+if {[dict size $edits] == 0} {
+  # nothing changed, so the database stays as routed, with its fill put back
+  global_route -end_incremental
+  place_fill
+} else {
+  global_route -end_incremental -congestion_report_file $flow_out/${tag}_congestion.rpt
+  write_stage ${tag}_placed
 
-# detailed route
-# The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
-# pieces apart (r10: two trunk nets open at sign-off), so every trunk net is routed whole from its
-# guides in each route of this stage.
-proc route_changed {} {
-  set trunks 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr trunks
+  # detailed route
+  # The incremental router reroutes parts of nearby nets, and on nets with the trunk rule it left
+  # pieces apart (r10: two trunk nets open at sign-off), so every trunk net is routed whole from its
+  # guides in each route of this stage.
+  proc route_changed {} {
+    set trunks 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr trunks
+      }
     }
+    puts "eco: $trunks trunk nets to route whole"
+    route_with_retries $::flow_out/${::tag}_drc.rpt
   }
-  puts "eco: $trunks trunk nets to route whole"
-  route_with_retries $::flow_out/eco_drc.rpt
-}
-route_changed
-
-# antennas on the new wires, diodes for up to three rounds
-for {set round 1} {1} {incr round} {
-  set violations [check_antennas -report_file $flow_out/eco_antenna_$round.rpt]
-  if {![string is integer -strict $violations]} {
-    error "check_antennas gave no count: $violations"
-  }
-  puts "eco: antenna round $round, $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
-  if {$round > 3} {
-    error "eco: $violations nets over the antenna ratio after three rounds of diodes"
-  }
-  repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
   route_changed
-}
-if {[report_unrouted] > 0} {
-  write_stage eco_open
-  error "open nets after the eco route"
-}
-place_fill
 
-write_stage final
-write_def $flow_out/final.def
-write_sdc -no_timestamp $flow_out/final.sdc
+  # antennas on the new wires, diodes for up to three rounds
+  for {set round 1} {1} {incr round} {
+    set violations [check_antennas -report_file $flow_out/${tag}_antenna_$round.rpt]
+    if {![string is integer -strict $violations]} {
+      error "check_antennas gave no count: $violations"
+    }
+    puts "eco: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    if {$round > 3} {
+      error "eco: $violations nets over the antenna ratio after three rounds of diodes"
+    }
+    repair_antennas sg13g2_antennanp -diode_only -iterations 1 -ratio_margin 20
+    route_changed
+  }
+  if {[report_unrouted] > 0} {
+    write_stage ${tag}_open
+    error "open nets after the eco route"
+  }
+  place_fill
+}
+
+write_stage $eco_output
+write_def $flow_out/$eco_output.def
+write_sdc -no_timestamp $flow_out/$eco_output.sdc
 
 # each corner's extraction
-extract_corners final
-report_figures eco
-report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/eco_paths.rpt
-report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/eco_paths.rpt
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/eco_electrical.rpt
+extract_corners $eco_output
+report_figures $tag
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $flow_out/${tag}_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end >> $flow_out/${tag}_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $flow_out/${tag}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/${tag}_electrical.rpt
