@@ -172,41 +172,41 @@ The following were found while the design was built and tested. They are not fix
      - Area, and the outline that follows from it.
      - r03
    * - W6
-     - The Metal5 straps cover only the SRAMs. Straps across the whole core stopped the grid generator (PDN-0179), so standard cells are fed from Metal1 rails through via stacks to the TopMetal1 pins.
-     - Static drop, which sign-off measures.
-     - sign-off ir
+     - The core has no Metal5 straps, only the SRAMs do, so standard cells are fed from Metal1 rails through via stacks to the TopMetal1 pins. Metal5 runs parallel to the rails, so a grid that joins the rails to Metal5 finds no crossing and stops the grid generator (PDN-0179). Straps that join TopMetal1 alone build, but on r13's placement they raised the gcells over capacity at the SRAM stack's channels from 216 to 467 in global routing.
+     - None measured: the static drop is 0.11% of the supply without them (r11, r13), against 2% for the macro.
+     - sign-off ir, runs/r13_closure.rst
    * - W7
      - Seven mutants survive that no test can catch: the working factor's tag_entry without reset (only read while its valid bit is 0), the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, and two publication-guard registers that matter only with two or three rotator pipelines.
      - None in function. The sign-off command cannot prove them equivalent, so they count as survivors (mutants 28 of 30 and 15 of 20).
      - sign-off mutants
    * - W8
-     - The tree builder hangs about a third of the clock sinks (3,094 in r07) on inner buffers beside the leaf buffers that those drive, so they arrive up to 0.3 ns early and leaf padding does not reach them.
-     - Skew, which the ECO stage corrects with one pad chain for the registers of each inner buffer.
-     - flow/checks/clock_tree.py
+     - Up to r12 the tree builder added dummy loads to its leaves (790 cells in r11, 274 of them buf_8 and buf_16), and the flow counted a leaf with a dummy load as an inner buffer, so that about a third of the registers seemed to hang on inner buffers (3,094 in r07). Only 46 registers really do. Since r13 the tree has no dummy loads and each of those registers gets a leaf buffer of its own.
+     - Fixed in r13. 3.7 mW of clock power in r11 went to the dummy loads.
+     - flow/checks/clock_tree.py, runs/r13_closure.rst
    * - W9
      - The array's DRC covers 60 um either side of each seam. Rules whose reach is longer, such as density, are not checked across the seams.
      - A density window that straddles a seam is not judged.
      - not tested
    * - W10
-     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them. In r09 one leaf pad landed 183 um from its leaf and drove 0.25 pF round an SRAM, so that its leaf came 1.1 ns after the rest of its tree; 22 more landed 25 to 38 um from the next pad of their chain.
-     - The ECO stage takes out every leaf pad that stands more than 25 um from its load, before balancing and again after legalization, so those leaves arrive up to one pad delay early. The skew still meets 0.6 ns in r09.
-     - flow/checks/clock_tree.py, and the ECO log's list of displaced pads
+     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them (r09: one leaf pad 183 um from its leaf). Since r13 the ECO stage pads only leaves more than 0.35 ns ahead of the latest one, so few pads are placed after routing, and none is removed for its distance.
+     - A displaced pad lengthens its leaf by the wire back to it. The skew meets 0.6 ns in r13.
+     - flow/checks/clock_tree.py
    * - W11
-     - Hold repair puts delay cells (sg13g2_dlygate4sd3_1) where the hold margin is needed, which can be far from the pin they feed, and the ECO stage's repair_design works to 0.75 ns, above the SRAM data pins' own limit of 0.595 ns at slow. In r09 three of the fit's factor SRAM's A_DIN pins are fed by such delay cells, and one more of them and two of the QR factor SRAM's by repair buffers over long wires; the ECO's own report still listed A_DIN[13] at 0.75 ns against 0.60.
-     - Slew misses on six SRAM data pins at slow in r09. The closing stage gives every SRAM input over 0.5 ns at slow a buf_4 in its pin mouth (ten pins in r10), with each corner's own extraction.
-     - sign-off electrical (r10: 19 of 19)
+     - Hold repair puts its delay cells at the driver, which can be far from the pin they feed, so a long wire then reaches an SRAM data pin (limit 0.595 ns at slow) with a slow edge (r09: six pins). Since r13 every hold buffer moves to its load, or the centre of its loads, before legalization in each stage that repairs hold, and the ECO stage gives an SRAM input still over 0.5 ns at slow a buf_4 in its pin mouth (four pins in r13).
+     - Slew at SRAM data pins, which sign-off electrical judges.
+     - sign-off electrical
    * - W12
-     - Two leaf buffers of the fit's factor-SRAM gated tree (clkbuf_4_2__f_clock_gated_2_out_regs and clkbuf_4_14__f_clock_gated_2_out_regs) each drive seven registers over long wires, and nothing sizes or splits leaf buffers after the tree stage. A twin on the leaf's input net doubles the load of the pad that drives it.
-     - Clock-pin slew of 290.8 ps at typical on five registers against 150 ps (sign-off clocks in r09). The closing stage gives each leaf with a clock pin over 0.15 ns at slow a twin for the farther half of its loads. In r10 one twin sat behind a buf_2 pad and made six registers 0.6 ns late, so the mend stage turns tree buffers with an edge over 0.3 ns at slow into buf_8.
+     - Up to r12 every tree buffer was a buf_16 and nothing sized the leaves, and two leaves of the factor SRAM's gated tree drove seven registers over long wires (r09: 290.8 ps at five clock pins). Since r13 each leaf is a buf_4, or a buf_8 where its loads spread over more than 80 um, and goes one size up if its edge is over 0.12 ns at slow on placement estimates, and tree wires longer than 500 um get repeaters. The tree builder still clusters registers on both sides of an SRAM stack under one leaf (r13: clkbuf_4_14__f_clock_gated_2_out_regs, 0.186 pF of routed wire), so the ECO stage splits a leaf with a clock pin over 0.15 ns at slow at the widest gap between its registers and sizes up tree buffers with an edge over 0.15 ns.
+     - Clock-pin slew, which sign-off clocks judges (met in r13), and a late leaf that the first ECO round sees only on the routed wires.
      - sign-off clocks, flow/checks/clock_tree.py
    * - W13
-     - The flow extracts with the kit's nominal rules and times both corners on one SPEF, while sign-off takes capacitance times 1.12 at slow and 0.88 at fast. The flow's setup at slow reads optimistic on wire-heavy paths: r09's ECO stage ended at +0.111 ns and sign-off read -0.065 ns on the same endpoint.
-     - Setup misses that the flow's own repair does not see, even with a 0.1 ns margin. flow/extract.tcl now extracts each corner as sign-off does, and on r09's database its figures equal sign-off's (-0.065484 ns setup, -0.008956 ns hold). The closing and mend stages and the views use it; the placement, tree, route and ECO stages still time on nominal parasitics, since changing them runs the whole back end again.
-     - sign-off slack, runs/r10_closing.rst
+     - Up to r12 the placement, tree, route and ECO stages timed both corners on nominal parasitics, while sign-off takes capacitance times 1.12 at slow and 0.88 at fast (r09: the ECO stage read +0.111 ns where sign-off read -0.065 ns). Since r13 the estimates of every stage scale each corner's capacitance, the route stage extracts each corner as sign-off does (flow/extract.tcl), and the ECO stage repairs on those files. The global placer alone weights its nets on the nominal figures, since on the scaled ones its placement overflowed in global routing.
+     - Fixed in r13: on the route stage's database the flow read +0.071 ns setup and +0.008 ns hold, and sign-off +0.071346 and +0.00837 ns.
+     - sign-off slack, runs/r13_closure.rst
    * - W14
-     - The closing stage routes every net again, which moves setup by up to 0.1 ns, and repair before it times changed nets without their wires (EST-0027). The mend stage that follows routes only the nets it touches, and the incremental router then reroutes parts of nearby nets: in r10 it left two trunk nets with the non-default rule in pieces, which the flow's unrouted-net count does not see.
-     - A setup miss of 0.1 ns after the closing stage, and two open clock nets after the first mend stage (sign-off routing and parasitics in r10). The mend stage now buffers misses whose D pin sees a slow edge, and routes again whole every trunk net whose wire changed.
-     - sign-off routing and parasitics, runs/r10_closing.rst
+     - Up to r12 the closing stage routed every net again, which moved setup by up to 0.1 ns, and the mend stage that followed patched what it left. Since r13 one ECO stage edits the routed database and routes again only the nets whose pins changed, with every trunk net routed whole, since the incremental router left trunk nets in pieces in r10.
+     - Each route of the ECO stage also reruns the router's first passes over the whole die, about 6 minutes.
+     - sign-off routing and parasitics, runs/r13_closure.rst
    * - W15
      - No supply shape of the macro reaches its west or east edge: the Metal1 rails stop 4.8 um short and the TopMetal1 straps run north to south. Only the chip's TopMetal2 joins the supplies of abutted instances.
      - The array LVS cannot join the supplies by abutment, so it places VDD and VSS labels at the array's top over each instance's own labels and compares with one VDD and one VSS. The seams' signal pins are compared as drawn (321 joins).

@@ -243,12 +243,12 @@ Clocking
 
 ck_core has one level of clock gates. The snapshot buffer, the beam MAC, the beam matrix, the QR control, each rotator pipeline, the fit's datapath and the published factor have their own gates, and each SRAM shares a gate with the registers that capture its read data. Gates are sg13g2_slgcp_1 cells in bethel_clock_gate, with scan_en on the test enable. A gate's enable comes from a register on the ungated clock and includes the active flag, so every gate is closed while the instance is idle. The one exception is a table write, which opens only the gate of the beam matrix or that of the fit's datapath and angle tables. While the instance is active, the rotators and the fit's datapath are clocked only while they hold work, and the published factor stays clocked so that publication writes can arrive at any time. Only the pass-through, the synchronizers, the gate enable registers, core control, the core side of the crossings and the report stay on the ungated clock, about 280 registers, so a disabled instance toggles little beyond them and the ungated trunk. This is how the idle limit of 15% of full-load standard-cell power is met.
 
-The ck_core pin is on the south edge at the foot of the corridor. From there a trunk runs straight north, with a repeater every 500 um. Each clock gate is placed at the middle of its registers and is reached from the trunk by a tap buffer and repeaters at most 500 um apart. The ungated registers are grouped by side of the trunk and by 400 um band, and each group has its own tap. The tree builder then builds the trees below the taps and gates from buffers with at most eight sinks each. The trunk and the branches are routed on Metal3 to Metal5 at twice the normal width and spacing, and the tree is built by flow/clock_tree.tcl. Every SRAM clock pin must arrive no later than the registers that capture its read data, because the read path leaves too little margin for a late SRAM clock (see `Sizes and margins`_). ck_ring is not gated and has no insertion limit.
+The ck_core pin is on the south edge at the foot of the corridor. From there a trunk runs straight north, with a repeater every 500 um. Each clock gate is placed at the middle of its registers and is reached from the trunk by a tap buffer and repeaters at most 500 um apart. The ungated registers are grouped by side of the trunk and by 400 um band, and each group has its own tap. The tree builder then builds the trees below the taps and gates from buf_16 cells with at most eight sinks each and without dummy loads. Every tree wire longer than 500 um gets repeaters, every register hangs on a leaf buffer, and each leaf is a buf_4, or a buf_8 where its registers spread over more than 80 um. The branches are balanced by pad buffers ahead of their taps and the leaves by pad buffers ahead of the leaf, to 2.45 ns on placement estimates, which leaves the ECO stage 0.25 ns to the insertion limit. The trunk and the branches are routed on Metal3 to Metal5 at twice the normal width and spacing, and the tree is built by flow/clock_tree.tcl. Every SRAM clock pin must arrive no later than the registers that capture its read data, because the read path leaves too little margin for a late SRAM clock (see `Sizes and margins`_). Each SRAM therefore takes its clock from a buffer of its own gated tree that clocks it ahead of those registers but within the skew limit, or waits behind pad buffers where no such buffer is in reach. ck_ring is not gated and has no insertion limit.
 
 Power grid
 ==========
 
-The macro's supply pins are vertical TopMetal1 straps, 4.0 um wide, with one strap of each net every 75.6 um across the core (20 of VDD and 20 of VSS), running the full height of the die. The standard cells are fed from Metal1 rails along their rows, which are tied to the TopMetal1 straps by via stacks wherever they cross. The SRAMs have their supply pins upright on Metal4. Horizontal Metal5 straps, 1.8 um wide with one strap of each net every 15 um, cross these pins over each SRAM and are tied to the TopMetal1 straps above. The Metal5 straps cover the SRAMs only, because straps across the whole core stop the grid generator (PDN-0179). There is no ring, and TopMetal2 is left to the chip, whose horizontal straps land on the TopMetal1 pins. The grid is built by flow/pdn.tcl. The static drop inside the macro is held to 2% of the supply, measured from feed points at the crossings of the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch stated in the integration notes. The other 1% of the 3% limit is left for the chip's own grid.
+The macro's supply pins are vertical TopMetal1 straps, 4.0 um wide, with one strap of each net every 75.6 um across the core (20 of VDD and 20 of VSS), running the full height of the die. The standard cells are fed from Metal1 rails along their rows, which are tied to the TopMetal1 straps by via stacks wherever they cross. The SRAMs have their supply pins upright on Metal4. Horizontal Metal5 straps, 1.8 um wide with one strap of each net every 15 um, cross these pins over each SRAM and are tied to the TopMetal1 straps above. The core between the SRAMs has no Metal5 straps. Metal5 runs parallel to the Metal1 rails, so a strap there cannot feed the rails and would only join the TopMetal1 straps to each other, which the chip's TopMetal2 does already. A grid that connects the rails to Metal5 finds no crossing and stops the grid generator (PDN-0179). Straps of each net every 75.6 um joined to TopMetal1 alone were built in r13, and on the same placement they raised the gcells over capacity in global routing from 216 to 467, at the channels of the west SRAM stack where signals cross on Metal5. Without them the static drop is 0.11% of the supply (r11), against the macro's share of 2%. There is no ring, and TopMetal2 is left to the chip, whose horizontal straps land on the TopMetal1 pins. The grid is built by flow/pdn.tcl. The static drop inside the macro is held to 2% of the supply, measured from feed points at the crossings of the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch stated in the integration notes. The other 1% of the 3% limit is left for the chip's own grid.
 
 Scan
 ====
@@ -308,7 +308,7 @@ The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide 
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
-The synthesis of the database of record (r11, the same netlist as r08 to r10) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair at global route, ECO padding, hold buffers and the closing and mend stages bring the standard cells to 1,490,711 um2, 1.194 times the synthesized area and just over the 1.18 allowed; r09 came to 1,490,056 um2 (1.193). The ECO stage's 2,889 clock pad buffers, repair and diodes account for 37,854 um2 of it, and the closing and mend stages for 655 um2. The utilization is then (407,678 + 1,490,711) / 3,486,598 = 54.4% (flow/checks/utilization.py, r11: 54.45%).
+The synthesis of the database of record (r13, the same netlist as r08 to r12) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair, hold buffers and ECO stage bring the standard cells to 1,410,906 um2, 1.130 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,410,906) / 3,486,598 = 52.2% (flow/checks/utilization.py, r13: 52.16%), inside the utilization check's band of 52 to 56%. r11 came to 1,490,711 um2 (1.194) and 54.45%, with 3,454 clock pad buffers and 790 dummy loads that r13's tree does without.
 
 Unit sizes
 ----------
@@ -530,7 +530,7 @@ Insertion delay on ck_core is limited to 2.7 ns and skew to 0.6 ns. The budget b
    * - insertion limit
      - 2.7
 
-In the estimated die a trunk forced round the SRAMs would have run about 2.6 mm, and a chain estimated from the kit's tables then reached 2.61 ns of the 2.7 ns, which is why the corridor is kept free of SRAMs. The skew limit of 0.6 ns applies to every leaf, gated or not. flow/checks/clock_tree.py measures insertion delay and skew at every corner after the clock tree.
+In the estimated die a trunk forced round the SRAMs would have run about 2.6 mm, and a chain estimated from the kit's tables then reached 2.61 ns of the 2.7 ns, which is why the corridor is kept free of SRAMs. The skew limit of 0.6 ns applies to every leaf, gated or not. flow/checks/clock_tree.py measures insertion delay and skew at every corner after the clock tree. In r13 the trunk brings ck_core to the taps by about 0.3 to 1.0 ns at slow, the gates and their drivers add about 0.5 ns, and the trees below them about 0.6 to 0.9 ns, so that the latest register clocks at 2.411 ns, 0.29 ns inside the limit, with a skew of 0.483 ns.
 
 Units
 =====

@@ -167,5 +167,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - -
      - 90,707
      - 1,324,262
+   * - r13 closure at the causes: each corner's parasitics from placement, clock tree without dummy loads and with sized leaves, one ECO stage in two rounds (database of record, SIGNOFF PASS)
+     - 8b5de52
+     - placement to sign-off and own checks
+     - +0.068
+     - 0
+     - +0.032
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,515
+     - 1,410,906
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst.
