@@ -164,6 +164,8 @@ flow/views.tcl writes the hand-off views from the routed database of record into
 
 The LEF obstructs Metal1 to TopMetal1 over the whole die, so the chip connects to the macro only at its pins and crosses it on TopMetal2 alone.
 
+Each signal pin of the LEF carries the antenna figures of what lies behind it, in the form that the kit's own LEFs use (LEF/DEF Language Reference, macro pin antenna statements): the pin net's wire area inside the macro on each routing layer (ANTENNAPARTIALMETALAREA), the diffusion of its driver and of any antenna diode on it (ANTENNADIFFAREA), and the gate area of the cells that it reaches (ANTENNAGATEAREA, under ANTENNAMODEL OXIDE1). write_abstract_lef writes none of these, so flow/pin_antenna.tcl adds them from the routed database and the kit's cell and SRAM LEFs. A chip router that checks antennas therefore sees the macro's gates behind each input and repairs the chip's wire to it. On r13 the 122 inputs reach 0.11 to 1.45 um2 of gate, 8 of them also have diodes from the macro's own antenna repair, and each of the 180 outputs has its driver's diffusion; the largest wire area behind a pin is 224 um2 (scan_en, 219 um2 of it on Metal4, with two diodes).
+
 Constraints
 ~~~~~~~~~~~
 
@@ -203,7 +205,7 @@ On r13 the reference registers are u_qr.g_band[0].u_rotator.stage_xb[9][11]$_DFF
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r13, as on r11, the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
+flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Every signal pin must carry antenna figures, its wire areas on routing layers only, and its gate and diffusion areas must equal the sums of the kit's figures over the cell pins on its net in the hand-off netlist, which the check reads by itself. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r13, as on r11, the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
 
 `make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On r11 the idle test passed on the hand-off netlist with its 7,921 checks in 6,746 ck_core cycles, the same counts as on the RTL. The build takes about ten minutes and the run about 20 s. It passes on r13's netlist too, with the same counts. The other tests of the testbench were not run on a hand-off netlist, and Icarus cannot compile the testbench.
 

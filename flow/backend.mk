@@ -34,7 +34,7 @@ $(BACKEND_OUT)/final.gds: $(STAMPS)/gds.md5
 # views, one session a corner, then one a mode for the constraints on every corner's SPEF
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
-$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/view_constraints.tcl \
+$(STAMPS)/views.md5: $(BACKEND_OUT)/final.odb $(BACKEND_TCL)/views.tcl $(BACKEND_TCL)/pin_antenna.tcl $(BACKEND_TCL)/view_constraints.tcl \
   $(BACKEND_TCL)/kit.tcl $(BACKEND_TCL)/extract.tcl $(FLOW_SDC) $(BACKEND_ROOT)/constraints/shift.sdc
 $(BACKEND_OUT)/views/bethel_doa_%.lib: $(STAMPS)/views.md5
 	cd $(BACKEND_ROOT) && FLOW_OUT=$(BACKEND_OUT) VIEW_CORNER=$* openroad -exit -no_splash \

@@ -55,5 +55,12 @@ write_timing_model -library_name bethel_doa_$corner -cell_name bethel_doa $views
 # corner-free views, once
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/bethel_doa.lef
+  # the abstract's pins get the antenna figures of the cells and wires behind them
+  source flow/pin_antenna.tcl
+  set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+  foreach macro $sram_macros {
+    lappend cell_lefs $sram_views/lef/$macro.lef
+  }
+  add_pin_antennas $views/bethel_doa.lef $cell_lefs
   write_verilog $views/bethel_doa.v
 }

@@ -2,9 +2,12 @@
 import argparse
 import re
 
-from common import cannot_run, figure, liberty, need, sta, verdict, work_dir, PLATFORM, ROOT
+from common import cannot_run, figure, liberty, need, sta, verdict, work_dir, PLATFORM, ROOT, SRAM_MACROS, SRAM_VIEWS
 
 PAIRS = [("strm_in_", "strm_out_"), ("ring_in_", "ring_out_")]
+# antenna statements of a LEF pin, as the kit's own LEFs give them
+ANTENNA_FIGURES = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff", "ANTENNAPARTIALMETALAREA": "metal"}
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 COVERED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # coordinates are compared on the 5 nm manufacturing grid
@@ -39,10 +42,28 @@ def read_lef(path, macro):
             size = (float(words[position + 1]), float(words[position + 3]))
         elif word == "PIN":
             pin = words[position + 1]
-            pins[pin] = {"use": "SIGNAL", "shapes": []}
+            pins[pin] = {"use": "SIGNAL", "direction": None, "shapes": [], "gate": None, "diff": None, "metal": {}}
             in_obs = False
         elif word == "USE" and pin:
             pins[pin]["use"] = words[position + 1]
+        elif word == "DIRECTION" and pin:
+            pins[pin]["direction"] = words[position + 1]
+        elif word in ANTENNA_FIGURES and pin:
+            value = words[position + 1]
+            try:
+                area = float(value)
+            except ValueError:
+                cannot_run(f"unparsed {word} of pin {pin} in {path}: {value}")
+            if word == "ANTENNAPARTIALMETALAREA":
+                if words[position + 2] != "LAYER":
+                    cannot_run(f"{word} of pin {pin} in {path} names no layer")
+                metal_layer = words[position + 3]
+                pins[pin]["metal"][metal_layer] = pins[pin]["metal"].get(metal_layer, 0.0) + area
+                position += 4
+                continue
+            pins[pin][ANTENNA_FIGURES[word]] = area
+            position += 2
+            continue
         elif word == "OBS":
             pin = None
             in_obs = True
@@ -296,6 +317,133 @@ def check_pins(size, pins, expected, failures):
     figure("documented_pins", documented)
 
 
+def cell_antennas(paths):
+    """Largest gate and diffusion area of each (cell, pin) in the kit's LEFs."""
+    table = {}
+    for path in paths:
+        macro = pin = None
+        for line in need(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                if macro is None or pin is None:
+                    cannot_run(f"antenna figure outside a macro pin in {path}: {line.strip()}")
+                try:
+                    area = float(words[1])
+                except (IndexError, ValueError):
+                    cannot_run(f"unparsed antenna figure in {path}: {line.strip()}")
+                key = ANTENNA_FIGURES[words[0]]
+                entry = table.setdefault((macro, pin), {"gate": 0.0, "diff": 0.0})
+                entry[key] = max(entry[key], area)
+    if not table:
+        cannot_run("no antenna figures in the kit's LEFs")
+    return table
+
+
+def netlist_pins(path):
+    """Cell pins on each port bit of a structural netlist, with nets joined by its assigns."""
+    text = re.sub(r"//.*", "", need(path).read_text())
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    name = r"(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    def canonical(net):
+        net = net.strip()
+        if net.startswith("\\"):
+            net = net[1:]
+        return re.sub(r"\s+", "", net)
+
+    ports = []
+    connections = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        declared = re.match(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
+        if declared:
+            for port in declared.group(4).split(","):
+                port = canonical(port)
+                if declared.group(2) is None:
+                    ports.append((port, declared.group(1)))
+                else:
+                    high, low = int(declared.group(2)), int(declared.group(3))
+                    ports += [(f"{port}[{bit}]", declared.group(1)) for bit in range(min(high, low), max(high, low) + 1)]
+            continue
+        if re.fullmatch(r"assign\s+" + name + r"\s*=\s*\d+'[bdh][0-9a-fA-FxXzZ_]+", statement, re.S):
+            continue
+        assigned = re.match(r"assign\s+" + name + r"\s*=\s*" + name + r"$", statement, re.S)
+        if assigned:
+            left, right = root(canonical(assigned.group(1))), root(canonical(assigned.group(2)))
+            parent[left] = right
+            continue
+        if not statement or re.match(r"(endmodule\s*)?(module|wire|reg|supply0|supply1)\b", statement) \
+                or statement == "endmodule":
+            continue
+        instance = re.match(r"([A-Za-z_]\w*)\s+" + name + r"\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            cannot_run(f"unparsed statement in {path}: {statement[:80]}")
+        for cell_pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3)):
+            net = net.strip()
+            # a concatenation joins a bus pin's bits, the first named being the highest
+            if net.startswith("{") and net.endswith("}"):
+                bits = [bit.strip() for bit in net[1:-1].split(",")]
+                nets = [(f"{cell_pin}[{len(bits) - 1 - index}]", bit) for index, bit in enumerate(bits)]
+            else:
+                nets = [(cell_pin, net)]
+            for bit_pin, bit in nets:
+                if not bit or re.fullmatch(r"\d+'[bdh][0-9a-fA-FxXzZ_]+", bit):
+                    continue
+                if not re.fullmatch(name, bit):
+                    cannot_run(f"unparsed connection .{cell_pin}({bit}) in {path}")
+                connections.append((instance.group(1), bit_pin, canonical(bit)))
+    if not ports:
+        cannot_run(f"no ports in {path}")
+    by_net = {}
+    for cell, cell_pin, net in connections:
+        by_net.setdefault(root(net), []).append((cell, cell_pin))
+    return {port: (direction, by_net.get(root(port), [])) for port, direction in ports}
+
+
+def check_antennas(pins, netlist, cell_lefs, failures):
+    """Antenna figures of each signal pin: present, and equal to the netlist's cell pins on its net."""
+    figures = cell_antennas(cell_lefs)
+    nets = netlist_pins(netlist)
+    missing = []
+    compared = 0
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["metal"] or (pin["direction"] == "INPUT" and pin["gate"] is None) \
+                or (pin["direction"] == "OUTPUT" and pin["diff"] is None):
+            missing.append(name)
+            continue
+        for layer in pin["metal"]:
+            if layer not in ROUTING_LAYERS:
+                failures.append(f"{name} has wire area on {layer}, which is no routing layer")
+        if name not in nets:
+            failures.append(f"{name} is not a port of the netlist")
+            continue
+        cell_pins = nets[name][1]
+        for key, label in (("gate", "gate"), ("diff", "diffusion")):
+            lef_area = pin[key] or 0.0
+            netlist_area = sum(figures.get(cell_pin, {}).get(key, 0.0) for cell_pin in cell_pins)
+            if abs(lef_area - netlist_area) > 0.0002 + 1e-3 * netlist_area:
+                failures.append(f"{name} antenna {label} area {lef_area:.4f} um2, "
+                                f"the netlist's cell pins on its net {netlist_area:.4f} um2")
+        compared += 1
+    if missing:
+        failures.append(f"{len(missing)} signal pins without antenna figures, among them {', '.join(missing[:3])}")
+    figure("antenna_pins", compared)
+
+
 def check_supplies(size, pins, failures):
     supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
     for use in ("POWER", "GROUND"):
@@ -417,6 +565,9 @@ parser.add_argument("--sdc", nargs="+", required=True, help="MODE=PATH of each h
 parser.add_argument("--source", nargs="*", default=[], help="MODE=PATH of the project's SDC, "
                     "by default constraints/MODE.sdc")
 parser.add_argument("--macro", default="bethel_doa")
+parser.add_argument("--cell-lef", nargs="+", default=[str(PLATFORM / "lef/sg13g2_stdcell.lef")]
+                    + [str(SRAM_VIEWS / f"lef/{macro}.lef") for macro in SRAM_MACROS],
+                    help="LEFs with the antenna figures of the cells in the netlist")
 args = parser.parse_args()
 
 size, pins, obstructions = read_lef(need(args.lef), args.macro)
@@ -432,6 +583,7 @@ check_supplies(size, pins, failures)
 check_obstructions(core, obstructions, failures)
 check_layout(need(args.gds), args.macro, size, pins, failures)
 netlist = need(args.netlist).resolve()
+check_antennas(pins, netlist, args.cell_lef, failures)
 for mode, view in sorted(views.items()):
     source = sources.get(mode) or need(ROOT / f"constraints/{mode}.sdc")
     check_constraints(mode, view, source, netlist, failures)

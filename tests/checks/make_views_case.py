@@ -22,6 +22,14 @@ SHIFTED_SOUTH = "rpt_data[3]"
 SUPPLY_ON_METAL5 = "VSS"
 SHORT_OBSTRUCTION = "Metal2"
 UNLABELLED = "ring_in_frame"
+# antenna figures on two pins only: a gate area that the netlist's flops on ck_core do not add up to,
+# and wire area on a layer that carries no signal; every other signal pin has none
+ANTENNAS = {
+    "ck_core": ["    ANTENNAPARTIALMETALAREA 3.0 LAYER Metal4 ;", "    ANTENNAMODEL OXIDE1 ;",
+                "      ANTENNAGATEAREA 0.1 ;"],
+    "ck_ring": ["    ANTENNAPARTIALMETALAREA 3.0 LAYER TopMetal1 ;", "    ANTENNAMODEL OXIDE1 ;",
+                "      ANTENNAGATEAREA 0.0 ;"],
+}
 
 
 def pins():
@@ -67,7 +75,8 @@ def write_lef():
     for name, direction, use, layer, *box in pins():
         grouped.setdefault((name, direction, use), []).append((layer, box))
     for (name, direction, use), shapes in grouped.items():
-        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT"]
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;"]
+        lines += ANTENNAS.get(name, []) + ["    PORT"]
         for layer, box in shapes:
             lines += [f"      LAYER {layer} ;", f"        RECT {' '.join(number(v) for v in box)} ;"]
         lines += ["    END", f"  END {name}"]

@@ -78,7 +78,8 @@ expect views "strm_in_data\[5\] at y" \
     --def tests/cases/views/bad_macro.def --netlist tests/cases/scan_shift/broken_chains.v \
     --sdc func=constraints/func.sdc shift=tests/cases/views/shift_unscanned.sdc
 for miss in "rpt_data\[3\] centred at" "supply pin VSS on Metal5" "obstruction on Metal2" \
-    "ring_in_frame has no GDS label" "func: func.sdc line 2 reads another file" "shift: .* missing from the view"; do
+    "ring_in_frame has no GDS label" "func: func.sdc line 2 reads another file" "shift: .* missing from the view" \
+    "ck_core antenna gate area 0.1000 um2" "ck_ring has wire area on TopMetal1" "[0-9]* signal pins without antenna figures"; do
   if ! grep -q "^miss: $miss" "$work/views.out"; then
     echo "views: no miss '$miss' on its bad input, log $work/views.out"
     errors=$((errors + 1))
