@@ -211,3 +211,7 @@ The following were found while the design was built and tested. They are not fix
      - No supply shape of the macro reaches its west or east edge: the Metal1 rails stop 4.8 um short and the TopMetal1 straps run north to south. Only the chip's TopMetal2 joins the supplies of abutted instances.
      - The array LVS cannot join the supplies by abutment, so it places VDD and VSS labels at the array's top over each instance's own labels and compares with one VDD and one VSS. The seams' signal pins are compared as drawn (321 joins).
      - flow/checks/array_decks.py
+   * - W16
+     - The kit's antenna deck counts a driver's diffusion as protection even where only a higher metal joins it. A stricter run of the same deck, in which only antenna diodes protect, finds two nets of r13 over its cumulative ratio of 200: u_fit.table_a_addr[7] (201.6, nearly all of it Metal2, into the hold buffer hold36430) and an input net of the beam MAC's SRAM (223.0 up to Metal3, at an SRAM gate near its A_MEN pin, u_beam_mac.coeff_enable). Both are driven by cells whose outputs join the net on Metal1 or Metal2, and the kit's deck, the flow's antenna check and sign-off's antenna check pass them.
+     - None expected, since each driver joins its net below the layer at which the ratio is counted; the stricter run has no other finding.
+     - runs/r14_release.rst (stricter deck, run once on r13's GDS, not part of any check)

@@ -164,6 +164,8 @@ flow/views.tcl writes the hand-off views from the routed database of record into
 
 The LEF obstructs Metal1 to TopMetal1 over the whole die, so the chip connects to the macro only at its pins and crosses it on TopMetal2 alone.
 
+The macro's rows are closed with the kit's plain filler cells (no decap cells), and its GDS has no metal or active fill. Sign-off does not judge the density rules on the macro (its DRC reports that density was not checked). The chip's fill, run on the merged GDS, has to fill the macro's area as well as its own, and the chip's density check then covers the macro; the LEF's obstructions stop only the chip's router, not a fill step on the layout.
+
 Each signal pin of the LEF carries the antenna figures of what lies behind it, in the form that the kit's own LEFs use (LEF/DEF Language Reference, macro pin antenna statements): the pin net's wire area inside the macro on each routing layer (ANTENNAPARTIALMETALAREA), the diffusion of its driver and of any antenna diode on it (ANTENNADIFFAREA), and the gate area of the cells that it reaches (ANTENNAGATEAREA, under ANTENNAMODEL OXIDE1). write_abstract_lef writes none of these, so flow/pin_antenna.tcl adds them from the routed database and the kit's cell and SRAM LEFs. A chip router that checks antennas therefore sees the macro's gates behind each input and repairs the chip's wire to it. On r13 the 122 inputs reach 0.11 to 1.45 um2 of gate, 8 of them also have diodes from the macro's own antenna repair, and each of the 180 outputs has its driver's diffusion; the largest wire area behind a pin is 224 um2 (scan_en, 219 um2 of it on Metal4, with two diodes).
 
 Constraints

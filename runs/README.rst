@@ -177,5 +177,25 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets, no open net
      - 95,515
      - 1,410,906
+   * - r14 first release run of 166143b from a clean clone: r13's databases byte for byte, SIGNOFF PASS (30 checks, --release); cut off in the own checks when its machine stopped
+     - 8b5de52
+     - synthesis to sign-off, own checks up to the array DRC
+     - +0.068
+     - 0
+     - +0.032
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,515
+     - 1,410,906
+   * - r15 experiment: repair margins at global route (slew 20%, capacitance 10%, hold 0.07 ns), 4 threads, from r14's tree; ECO edits 355 and 317 against 502 and 363; not adopted
+     - 8b5de52
+     - route, ECO rounds 1 and 2
+     - +0.068
+     - 0
+     - +0.035
+     - 0
+     - not read
+     - 96,012
+     - 1,419,485
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst.
