@@ -197,5 +197,25 @@ Every run that reached a stage or decided something is listed here, newest last.
      - not read
      - 96,012
      - 1,419,485
+   * - r16 release run of release 1.0 (166143b, tag v1.0): make signoff SIGNOFF_FLAGS=--release from a clean clone, r13's figures at every stage, SIGNOFF PASS (30 checks) and every own check, 145 minutes
+     - 8b5de52
+     - synthesis to sign-off and own checks
+     - +0.068
+     - 0
+     - +0.032
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,515
+     - 1,410,906
+   * - r17 experiment: the tree's edits on global-route parasitics before the route stage, with r15's margins, 4 threads, from r16's tree; ECO edits 311 and 314; not adopted
+     - 8b5de52
+     - tree edits, route, ECO rounds 1 and 2
+     - +0.114
+     - 0
+     - +0.025
+     - 0
+     - not read
+     - 95,972
+     - 1,419,216
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst.
