@@ -204,9 +204,9 @@ The following were found while the design was built and tested. They are not fix
      - Fixed in r13: on the route stage's database the flow read +0.071 ns setup and +0.008 ns hold, and sign-off +0.071346 and +0.00837 ns.
      - sign-off slack, runs/r13_closure.rst
    * - W14
-     - Up to r12 the closing stage routed every net again, which moved setup by up to 0.1 ns, and the mend stage that followed patched what it left. Since r13 one ECO stage edits the routed database and routes again only the nets whose pins changed, with every trunk net routed whole, since the incremental router left trunk nets in pieces in r10.
+     - Up to r12 the closing stage routed every net again, which moved setup by up to 0.1 ns, and the mend stage that followed patched what it left. Since r13 one ECO stage edits the routed database and routes again only the nets whose pins changed, with every trunk net routed whole, since the incremental router left trunk nets in pieces in r10. Its log lists each edited cell, but the antenna diodes that each round inserts after its route only as counts (72 and 12 in r16). Its two rounds make 502 and 363 edits (r13, r16), not a handful; three experiments brought the two rounds to 625 edits at best (r17), and the second round to 217 (r18).
      - Each route of the ECO stage also reruns the router's first passes over the whole die, about 6 minutes.
-     - sign-off routing and parasitics, runs/r13_closure.rst
+     - sign-off routing and parasitics, runs/r13_closure.rst; runs/r15_route_margins.rst, r17_tree_groute.rst and r18_sram_round1.rst for the edit count
    * - W15
      - No supply shape of the macro reaches its west or east edge: the Metal1 rails stop 4.8 um short and the TopMetal1 straps run north to south. Only the chip's TopMetal2 joins the supplies of abutted instances.
      - The array LVS cannot join the supplies by abutment, so it places VDD and VSS labels at the array's top over each instance's own labels and compares with one VDD and one VSS. The seams' signal pins are compared as drawn (321 joins).

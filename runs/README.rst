@@ -217,5 +217,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - not read
      - 95,972
      - 1,419,216
+   * - r18 experiment: the SRAM clocks in the ECO stage's first round, from r17's routed database, 4 threads; ECO edits 464 and 217; not adopted
+     - 8b5de52
+     - ECO rounds 1 and 2
+     - +0.113
+     - 0
+     - +0.046
+     - 0
+     - not read
+     - 95,993
+     - 1,419,581
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst.
