@@ -188,7 +188,7 @@ The following were found while the design was built and tested. They are not fix
      - A density window that straddles a seam is not judged.
      - not tested
    * - W10
-     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them (r09: one leaf pad 183 um from its leaf). Since r13 the ECO stage pads only leaves more than 0.35 ns ahead of the latest one, so few pads are placed after routing, and none is removed for its distance.
+     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them (r09: one leaf pad 183 um from its leaf). Since r13 the ECO stage pads only leaves more than 0.35 ns ahead of the latest one, so few pads are placed after routing, and none is removed for its distance. On r16's final database, a one-off OpenROAD script (not kept, not a check) measured each of the 1,254 clock pad buffers that drive one load: all lie within 37.1 um (Manhattan) of the pin they drive, 28 of them more than 20 um away, the farthest three SRAM clock pads (33 to 37 um from their SRAM's clock pin) and pads in the chains of the trunk's branches, which step about 30 um apart. Placement still keeps no room for the tree's cells; they fit into the free sites that 52% utilization leaves.
      - A displaced pad lengthens its leaf by the wire back to it. The skew meets 0.6 ns in r13.
      - flow/checks/clock_tree.py
    * - W11
