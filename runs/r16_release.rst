@@ -1,5 +1,5 @@
 r16: release 1.0, `make signoff` from a clean clone
-=================================================
+===================================================
 
 r16 is the release run of release 1.0, commit 166143b (tag v1.0). It is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty build folder, on 8 threads for every flow stage, so that every stage from synthesis to GDS, the views, the whole sign-off run and every own check ran from committed files. Commit 166143b is r13's flow (c49bdb5) with one change in the views stage only: the abstract LEF's signal pins carry antenna figures (flow/pin_antenna.tcl), which the views check compares with the hand-off netlist. r14, the first release run of the same commit, was cut off in the own checks (runs/r14_release.rst); r16 repeats it to the end on a new machine.
 
