@@ -158,4 +158,4 @@ Own checks
 Not checked
 -----------
 
-After the run, `make gatesim-views GATESIM_TESTS="idle core_reset ring_reset"` ran the top-level testbench on r16's hand-off netlist (bethel_doa.v) under Verilator with the kit's cell and SRAM models, without timing: idle 7,921 checks, core_reset 44,562, ring_reset 52,659, 0 errors in each, PASS in 11 minutes. The bench's other tests (workload, errors, config, tracking) and the chain of four did not run on the netlist, and `make gatesim-views` is not part of `make signoff`. The kit's extra DRC rules ran in r13's sign-off run, not in r14's or r16's, since the command runs only the main rules for a release of over 10,000 cells; the layout is r13's. Density was not checked. The stricter antenna deck of W16 ran once on r13's GDS (runs/r14_release.rst).
+After the run, `make gatesim-views GATESIM_TESTS="idle core_reset ring_reset"` ran the top-level testbench on r16's hand-off netlist (bethel_doa.v) under Verilator with the kit's cell and SRAM models, without timing: idle 7,921 checks, core_reset 44,562, ring_reset 52,659, 0 errors in each, PASS in 11 minutes. Then `make gatesim-views GATESIM_TESTS="errors config tracking workload"` ran the bench's four other tests on the same netlist: errors 42,414 checks, config 79,806, tracking 107,092, workload 78,613, 0 errors in each, PASS in 12 minutes. The chain of four did not run on the netlist, and `make gatesim-views` is not part of `make signoff`. The kit's extra DRC rules ran in r13's sign-off run, not in r14's or r16's, since the command runs only the main rules for a release of over 10,000 cells; the layout is r13's. Density was not checked. The stricter antenna deck of W16 ran once on r13's GDS (runs/r14_release.rst).
