@@ -25,6 +25,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | west and east pins, views | identical offsets and layers | 107 pairs, 0 mismatches; 304 LEF pins against the GDS, 0 mismatches; antenna figures of 302 signal pins equal to the netlist's | 107 pairs | flow/checks/abutment.py, views.py |
 | array of four | the kit's DRC and LVS | DRC on 60 um windows either side of the three seams: 0 violations; LVS by Magic and netgen: match | passed | flow/checks/array_decks.py |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,327 and 277 flops, each shifts through | 7 x 1,327 and 277 | flow/checks/scan_shift.py |
+| hand-off netlist in the top-level bench | the bench's tests pass | 7 of 7 tests, 0 errors, on r16's netlist (after the release run) | idle only | `make gatesim-views` |
 | no unknown control output after reset | | none unknown in 512 cycles | none | flow/checks/four_state.py |
 | snapshot rate, report period, stream latency | 256 and 1,024 cycles, <= 3 cycles | 256, 1,024, 2 cycles at each of four instances | the same | sign-off goals, tests/chain |
 
