@@ -36,7 +36,7 @@ Closed: the specification, interface, integration notes and design review (doc/)
 Open and known weaknesses (doc/design_review.rst, W1 to W16):
 
 - The ECO stage still makes a few hundred edits in each round (502 in the first round and 363 in the second, in r13, r14 and r16 alike), mostly for the flow's own 0.75 ns transition target, the hold at SRAM data inputs once their clocks are set, and its 0.05 ns hold margin; each round took 13 to 24 minutes in r16 (W14). Three experiments, none part of the flow, brought the two rounds to 625 edits at best: repair margins at global route (r15, 672), the tree's edits at global route (r17, 625, setup +0.114 ns) and the SRAM clocks in the first round (r18, 681, 217 of them in the second round); runs/r18_sram_round1.rst gives the causes.
-- Room for the tree's cells is not reserved in placement, and three SRAMs still take 11 pad buffers. Table A's SRAM clock arrives 0.03 ns after its earliest read register, since it is tapped from table B's clock buffer; setup and hold are met.
+- Room for the tree's cells is not reserved in placement. The tree stage's legalization moves 26 tree cells over 20 um, up to 144 um, all planned inside the two SRAM stacks, whose clusters span a stack (W10); three SRAMs still take 11 pad buffers. Table A's SRAM clock arrives 0.03 ns after its earliest read register, since it is tapped from table B's clock buffer; setup and hold are met.
 - Utilization is 52.16%, near the lower end of the utilization check's band.
 - Density rules are not checked on the macro, which has no metal or active fill; the chip's fill and density check cover its area (doc/integration.rst).
 - A stricter run of the kit's antenna deck, in which only diodes protect, marks two nets at ratios of 201.6 and 223.0 against 200, both driven through Via1 below the counted layers (W16).
