@@ -188,7 +188,7 @@ The following were found while the design was built and tested. They are not fix
      - A density window that straddles a seam is not judged.
      - not tested
    * - W10
-     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them (r09: one leaf pad 183 um from its leaf). Since r13 the ECO stage pads only leaves more than 0.35 ns ahead of the latest one, so few pads are placed after routing, and none is removed for its distance. On r16's final database, a one-off OpenROAD script (not kept, not a check) measured each of the 1,254 clock pad buffers that drive one load: all lie within 37.1 um (Manhattan) of the pin they drive, 28 of them more than 20 um away, the farthest three SRAM clock pads (33 to 37 um from their SRAM's clock pin) and pads in the chains of the trunk's branches, which step about 30 um apart. Placement still keeps no room for the tree's cells; they fit into the free sites that 52% utilization leaves. A second one-off script repeated r16's tree stage up to its first legalization and compared each cell's planned and legal place: the 3,212 tree cells moved 3.6 um on average, 638 more than 5 um and 26 more than 20 um; of the 90,761 other cells, 447 moved more than 5 um and one, the fit factor SRAM's clock gate, 87 um. Every move over 20 um is of a cell planned inside one of the two SRAM stacks (tables A and B; the fit's and the QR update's factors), whose 7.56 um channels hold no free row: the clock gate sits at the centroid of registers on both sides of its stack (planned at y = 548.1 um, between the two factor SRAMs, placed at 461.2 um), and the tree builder puts the gated tree's first buffers in the channel between tables A and B (up to 144 um moved). Room in placement would not keep them where they are planned; a tree whose clusters do not span a stack would, as the leaf split of the ECO stage does for two leaves. A trial of the same stage that moved the planned gate out of each SRAM's box in turn left it inside the stack, since the channel is narrower than the 8 um margin and the two SRAMs sent it back and forth, and -obstruction_aware is obsolete in this OpenROAD (CTS-0128): its moves were those above.
+     - Clock pad buffers go in beside the cell that they drive, and where the rows there are full, legalization moves them (r09: one leaf pad 183 um from its leaf). Since r13 the ECO stage pads only leaves more than 0.35 ns ahead of the latest one, so few pads are placed after routing, and none is removed for its distance. On r16's final database, a one-off OpenROAD script (not kept, not a check) measured each of the 1,254 clock pad buffers that drive one load: all lie within 37.1 um (Manhattan) of the pin they drive, 28 of them more than 20 um away, the farthest three SRAM clock pads (33 to 37 um from their SRAM's clock pin) and pads in the chains of the trunk's branches, which step about 30 um apart. Placement still keeps no room for the tree's cells; they fit into the free sites that 52% utilization leaves. A second one-off script repeated r16's tree stage up to its first legalization and compared each cell's planned and legal place: the 3,212 tree cells moved 3.6 um on average, 638 more than 5 um and 26 more than 20 um; of the 90,761 other cells, 447 moved more than 5 um and one, the fit factor SRAM's clock gate, 87 um. Every move over 20 um is of a cell planned inside one of the two SRAM stacks (tables A and B; the fit's and the QR update's factors), whose 7.56 um channels hold no free row: the clock gate sits at the centroid of registers on both sides of its stack (planned at y = 548.1 um, between the two factor SRAMs, placed at 461.2 um), and the tree builder puts the gated tree's first buffers in the channel between tables A and B (up to 144 um moved). Room in placement would not keep them where they are planned; a tree whose clusters do not span a stack would, as the leaf split of the ECO stage does for two leaves. Two trials of the same stage changed nothing. In the first, moving the planned gate out of each SRAM's box in turn left it inside the stack, since the channel is narrower than the 8 um margin; -obstruction_aware, also set, is obsolete in this OpenROAD (CTS-0128). In the second, the gate was moved out of the merged stack (55 um), but the tree builder then moves the gate's driver to the middle of its registers and the gate follows its driver (flow/clock_tree.tcl), so the same 25 tree cells moved over 20 um.
      - A displaced pad lengthens its leaf by the wire back to it. The skew meets 0.6 ns in r13.
      - flow/checks/clock_tree.py
    * - W11
