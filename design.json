@@ -74,7 +74,9 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=config",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=slow_stream",
+      "+test=norm_edge"
     ]
   },
   "spec": "doc/specification.rst",

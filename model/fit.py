@@ -144,8 +144,8 @@ def below_floor(norm, scale, floor):
 def rsqrt(norm):
     """Reciprocal square root of a squared norm at binary point 30.
 
-    The norm is scaled by 4^t into [2^32, 2^34), cut to a 16-bit mantissa M,
-    and S is the largest 16-bit integer with S^2 * M <= 2^44. The result is
+    The norm is scaled by 4^t into [2^32, 2^34], cut to a 16-bit mantissa M
+    that saturates at 0xFFFF (reached only at a norm of 2^34), and S is the largest 16-bit integer with S^2 * M <= 2^44. The result is
     S * 2^t, 1/sqrt(norm / 2^30) at binary point 16.
     """
     if norm >= 1 << 32:
@@ -154,7 +154,7 @@ def rsqrt(norm):
         t = 1
     else:
         t = 2
-    mantissa = ((norm << (2 * t)) >> 18) & 0xFFFF
+    mantissa = min((norm << (2 * t)) >> 18, 0xFFFF)
     root = 0
     for k in range(15, -1, -1):
         trial = root | (1 << k)

@@ -360,8 +360,34 @@ def cases():
         "errors": [
             errors_session("errors_stream", config(8, 6, 0x8000, 0x8000, 72, 48), two, 6, 20),
         ],
+        # one snapshot per period with beats 4 cycles apart, its eighth beat at timer 992 or 736, so
+        # that every snapshot is taken at slot 0 or at slot 3 of the next slot start; each fold is
+        # published by the copy at timer 640 and the tracks settle on the sources
+        "slow_stream": [
+            regular_session("slow_slot0", config(8, 6, 0x8000, 0x6000, 72, 48), two, 12, 24,
+                            interval=control.PERIOD_CYCLES, spacing=4, first=964, truth=truth),
+            regular_session("slow_slot3", config(8, 6, 0x8000, 0x6000, 72, 48), two, 12, 25,
+                            interval=control.PERIOD_CYCLES, spacing=4, first=708, truth=truth),
+        ],
+        # a(64) = -1 - 1j in every entry, so that the seed's column 0 has a squared norm of 2^34
+        "norm_edge": [
+            regular_session("norm_edge", config(8, 6, 0x8000, 0x6000, 64, 20), two, 4, 26),
+        ],
     }
     return runs
+
+
+# steering vectors of a run that loads other tables than the plane waves'
+EDGE_INDEX = 64
+
+
+def run_vectors(run, vectors):
+    """The steering table that a run loads and that its sessions are evaluated with."""
+    if run != "norm_edge":
+        return vectors
+    edge = list(vectors)
+    edge[EDGE_INDEX] = [(-32768, -32768)] * BEAMS
+    return edge
 
 
 def main():
@@ -373,13 +399,14 @@ def main():
     coefficients = beam_matrix()
     vectors = steering_vectors(coefficients)
     for run, sessions in cases().items():
+        table = run_vectors(run, vectors)
         indices = set()
         for session in sessions:
-            evaluate(session, coefficients, vectors, rotators)
+            evaluate(session, coefficients, table, rotators)
             indices |= touched(session)
         full = run == "workload"
         sessions[0].tables = matrix_writes(coefficients) + angle_writes(
-            vectors, range(TABLE_POINTS) if full else indices)
+            table, range(TABLE_POINTS) if full else indices)
         for session in sessions:
             write_session(session)
             print("%-24s %3d beats %2d drops %4d table writes  %s" % (

@@ -23,6 +23,12 @@ BAND0_CYCLES = {1: 330, 2: 159, 3: 116}
 FOLD_CYCLES = 352
 PUBLISH_DONE_CYCLES = 353
 
+# the copy tick on the period timer; a copy discards beams for COPY_CYCLES
+# cycles after its tick and its publish_done comes COPY_DONE_CYCLES after it
+COPY_AT = 640
+COPY_CYCLES = 36
+COPY_DONE_CYCLES = 41
+
 # rows of each band for ROTATORS = 1, 2, 3 (first, last)
 BANDS = {
     1: ((0, 7),),
@@ -142,25 +148,32 @@ def band_rows(rotators):
 
 
 def qualifies(rotators, slot):
-    """True when a fold from this beam_tag slot may publish."""
-    if rotators == 1:
-        return slot in (1, 2)
-    return slot == 1
+    """True when a fold from this beam_tag slot may publish as it writes."""
+    del rotators
+    return slot in (1, 2)
 
 
 class Snapshots:
     """Snapshot-level rules of the QR update: discard and publication.
 
     Call beam(cycle, parity, slot) for every beam_valid, in order, with the
-    cycle of the beam_valid pulse. It returns (accepted, publishes). A fold
-    is discarded when band 0 still holds an earlier fold, which takes
-    band0_cycles(rotators) cycles from its beam_valid. A fold publishes when
-    its slot qualifies and no fold has published in the same report period,
-    where two folds are in the same period when their parities match and
-    their beam_valid pulses lie less than PERIOD_CYCLES apart. The hold
-    times are exact while accepted beams come at least 176 (two bands) or
-    135 (three bands) cycles apart, so that no band waits for the next one;
-    the MAC's 256-cycle slots always satisfy this.
+    cycle of the beam_valid pulse on the period timer, then finish(end). beam
+    returns (accepted, publishes). A fold is discarded when band 0 still holds
+    an earlier fold, which takes band0_cycles(rotators) cycles from its
+    beam_valid, or while the factor is being copied. A fold publishes as it
+    writes when its slot qualifies and no fold has published so in the same
+    report period, where two folds are in the same period when their parities
+    match and their beam_valid pulses lie less than PERIOD_CYCLES apart. The
+    hold times are exact while accepted beams come at least 176 (two bands) or
+    135 (three bands) cycles apart, so that no band waits for the next one; the
+    MAC's 256-cycle slots always satisfy this.
+
+    A fold that completes without publishing leaves the factor unpublished.
+    At the copy tick, count COPY_AT of every period, an unpublished factor is
+    copied into the published factor when no fold is at work (no accepted
+    beam_valid in the FOLD_CYCLES + 1 cycles up to the tick) and no beam_valid
+    comes at the tick. copies lists (tick, folds) for each copy, folds being the
+    number of accepted folds that it publishes.
     """
 
     def __init__(self, rotators):
@@ -168,10 +181,34 @@ class Snapshots:
         self.band0_free = None
         self.published_cycle = None
         self.published_parity = 0
+        self.accepted = []
+        self.unpublished = False
+        self.next_tick = COPY_AT
+        self.copy_end = None
+        self.copies = []
+        self.folds = 0
+
+    def _ticks(self, cycle, beam_here):
+        """Run the copy ticks up to the cycle, the tick at the cycle itself included."""
+        while self.next_tick <= cycle:
+            tick = self.next_tick
+            self.next_tick += PERIOD_CYCLES
+            for valid_at, publishes in self.accepted:
+                if valid_at + FOLD_CYCLES < tick:
+                    self.unpublished = not publishes
+            self.accepted = [(v, p) for v, p in self.accepted if v + FOLD_CYCLES >= tick]
+            if not self.unpublished or self.accepted or (beam_here and tick == cycle):
+                continue
+            self.copies.append((tick, self.folds))
+            self.unpublished = False
+            self.copy_end = tick + COPY_CYCLES
 
     def beam(self, cycle, parity, slot):
         """Apply the rules to one beam_valid and return (accepted, publishes)."""
+        self._ticks(cycle, True)
         if self.band0_free is not None and cycle < self.band0_free:
+            return False, False
+        if self.copy_end is not None and cycle <= self.copy_end:
             return False, False
         self.band0_free = cycle + band0_cycles(self.rotators)
         already = (self.published_cycle is not None
@@ -181,7 +218,13 @@ class Snapshots:
         if publishes:
             self.published_cycle = cycle
             self.published_parity = parity
+        self.accepted.append((cycle, publishes))
+        self.folds += 1
         return True, publishes
+
+    def finish(self, end):
+        """Run the copy ticks up to the end cycle, with no more beams."""
+        self._ticks(end, False)
 
 
 def band0_cycles(rotators):

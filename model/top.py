@@ -86,9 +86,11 @@ def reports(config, coefficients, vectors, beats, count, rotators=ROTATORS):
     cycles = count * control.PERIOD_CYCLES
     taken, drops = intake(beats, cycles)
 
-    # beam snapshots with their tags, then the folds in order
+    # beam snapshots with their tags, then the folds in order; a publication is the factor after
+    # a publishing fold, or the copy of the factor after the folds so far, with its publish_done cycle
     rules = qr.Snapshots(rotators)
     factor = qr.empty_factor()
+    factors = [factor]
     publications = []
     for start, tag, valid_at, elements in taken:
         samples = beam.beams(elements, coefficients, config.shift)
@@ -96,8 +98,13 @@ def reports(config, coefficients, vectors, beats, count, rotators=ROTATORS):
         if not accepted:
             continue
         factor = qr.fold(factor, samples, config.forget)
+        factors.append(factor)
         if publishes:
-            publications.append((start, list(factor)))
+            publications.append((valid_at + qr.PUBLISH_DONE_CYCLES, list(factor)))
+    rules.finish(cycles)
+    for tick, folds in rules.copies:
+        publications.append((tick + qr.COPY_DONE_CYCLES, list(factors[folds])))
+    publications.sort(key=lambda publication: publication[0])
 
     # one fit per period on the factor published before its start
     state = fit.seed(vectors, config.index0, config.index1)
@@ -107,7 +114,7 @@ def reports(config, coefficients, vectors, beats, count, rotators=ROTATORS):
     for period in range(count):
         fit_at = period * control.PERIOD_CYCLES + control.FIT_START
         fresh = False
-        while used < len(publications) and publications[used][0] < fit_at - control.SLOT_CYCLES:
+        while used < len(publications) and publications[used][0] < fit_at:
             published = publications[used][1]
             used += 1
             fresh = True

@@ -21,6 +21,7 @@ module bethel_core_control
   output logic        period_parity,
   output logic        slot_tick,
   output logic        fit_start,
+  output logic        copy_tick,
   output logic        report_tick,
   output logic [3:0]  run_forget,
   output logic [3:0]  run_shift,
@@ -84,10 +85,12 @@ module bethel_core_control
     if (!rst_n) begin
       slot_tick   <= 1'b0;
       fit_start   <= 1'b0;
+      copy_tick   <= 1'b0;
       report_tick <= 1'b0;
     end else begin
       slot_tick   <= running_next & (timer_next[7:0] == 8'd0);
       fit_start   <= running_next & (timer_next == 10'(FIT_START));
+      copy_tick   <= running_next & (timer_next == 10'(COPY_AT));
       report_tick <= running_next & (timer_next == 10'(REPORT_AT));
     end
   end

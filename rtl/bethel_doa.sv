@@ -147,6 +147,7 @@ module bethel_doa
   logic        period_parity;
   logic        slot_tick;
   logic        fit_start;
+  logic        copy_tick;
   logic        report_tick;
   logic [3:0]  run_forget;
   logic [3:0]  run_shift;
@@ -180,6 +181,7 @@ module bethel_doa
     .period_parity (period_parity),
     .slot_tick     (slot_tick),
     .fit_start     (fit_start),
+    .copy_tick     (copy_tick),
     .report_tick   (report_tick),
     .run_forget    (run_forget),
     .run_shift     (run_shift),
@@ -257,6 +259,7 @@ module bethel_doa
     .scan_en       (scan_en),
     .active        (active),
     .start         (start),
+    .copy_tick     (copy_tick),
     .forget        (run_forget),
     .beam_valid    (beam_valid),
     .beam_tag      (beam_tag),

@@ -33,7 +33,8 @@ module bethel_fit_rsqrt (
   end
 
   assign scaled_norm = 36'(norm) << (2 * start_scale);
-  assign mantissa    = scaled_norm[33:18];
+  // saturated at 0xFFFF, since bit 34 is set only at a norm of 2^34 exactly
+  assign mantissa    = scaled_norm[34] ? 16'hFFFF : scaled_norm[33:18];
 
   // one result bit per cycle: accept bit k while (S + 2^k)^2 M <= 2^44. T = G + H of the
   // next step is formed for both outcomes while the trial runs, so the trial is E - T alone

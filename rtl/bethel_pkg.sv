@@ -8,6 +8,7 @@ package bethel_pkg;
   localparam int PERIOD_CYCLES = 1024;
   localparam int FIT_START     = 128;
   localparam int REPORT_AT     = 896;
+  localparam int COPY_AT       = 640;
 
   // fixed formats
   localparam int ELEMENT_BITS = 12;

@@ -20,6 +20,10 @@ module bethel_qr_factor
   input  logic [BANDS-1:0]               request_publish,
   output logic [BANDS-1:0]               grant,
 
+  // copy of the working factor into the published factor, when a fold has completed unpublished
+  input  logic                           copy_request,
+  output logic                           copy_busy,
+
   // read return after forgetting
   output logic [BANDS-1:0]               read_valid,
   output logic [2:0]                     read_entry,
@@ -34,6 +38,17 @@ module bethel_qr_factor
 
   localparam int ENTRY_BITS = 2 * FACTOR_BITS;
   localparam logic [5:0] LAST_ADDRESS = 6'd35;
+
+  // copy state: a fold's last write (address 35) without publication leaves the factor unpublished,
+  // and a copy request then reads every entry once, at the lowest priority
+  logic                  unpublished;
+  logic                  copying;
+  logic [5:0]            copy_address;
+  logic                  copy_issue;
+  logic                  copy_tag [2];
+  logic [5:0]            copy_tag_address [2];
+  logic                  copy_held;
+  logic [5:0]            copy_held_address;
 
   // fixed priority
   logic                  choice_valid;
@@ -53,10 +68,17 @@ module bethel_qr_factor
     choice_publish = 1'b0;
     choice_band = '0;
     grant = '0;
+    copy_issue = 1'b0;
     if (clear_valid) begin
       choice_valid = 1'b1;
       choice_write = 1'b1;
       choice_address = clear_address;
+    end else if (!(|request_valid)) begin
+      if (copying) begin
+        choice_valid = 1'b1;
+        choice_address = copy_address;
+        copy_issue = 1'b1;
+      end
     end else begin
       for (int b = BANDS - 1; b >= 0; b--) begin
         if (request_valid[b] && !choice_valid) begin
@@ -92,15 +114,51 @@ module bethel_qr_factor
       sram_enable <= choice_valid;
       sram_write <= choice_write;
       sram_address <= choice_address;
-      publish_write <= choice_valid && choice_write && choice_publish;
-      publish_addr <= choice_address;
+      publish_write <= (choice_valid && choice_write && choice_publish) || copy_held;
+      publish_addr <= copy_held ? copy_held_address : choice_address;
       publish_done <= publish_write && (publish_addr == LAST_ADDRESS);
     end
   end
 
   always_ff @(posedge clk) begin
     sram_write_data <= {16'd0, choice_data};
-    publish_data <= {16'd0, choice_data};
+    publish_data <= {16'd0, (copy_held ? held_data : choice_data)};
+  end
+
+  // copy: started only with no band at work, so that it reads one consistent factor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpublished <= 1'b0;
+      copying <= 1'b0;
+      copy_address <= 6'd0;
+      copy_tag[0] <= 1'b0;
+      copy_tag[1] <= 1'b0;
+      copy_held <= 1'b0;
+      copy_tag_address[0] <= 6'd0;
+      copy_tag_address[1] <= 6'd0;
+      copy_held_address <= 6'd0;
+    end else begin
+      if (clear_valid || publish_done) begin
+        unpublished <= 1'b0;
+      end else if (choice_valid && choice_write && !choice_publish && (choice_address == LAST_ADDRESS)) begin
+        unpublished <= 1'b1;
+      end
+      if (copy_request && unpublished && !copying) begin
+        copying <= 1'b1;
+        copy_address <= 6'd0;
+      end else if (copy_issue) begin
+        copy_address <= copy_address + 6'd1;
+        if (copy_address == LAST_ADDRESS) begin
+          copying <= 1'b0;
+        end
+      end
+      copy_tag[0] <= copy_issue;
+      copy_tag[1] <= copy_tag[0];
+      copy_held <= copy_tag[1];
+      copy_tag_address[0] <= copy_address;
+      copy_tag_address[1] <= copy_tag_address[0];
+      copy_held_address <= copy_tag_address[1];
+    end
   end
 
   bethel_sram_64x64 u_sram (
@@ -176,6 +234,9 @@ module bethel_qr_factor
   assign read_entry = kept_entry;
   assign read_data = {kept_real, kept_imag};
 
-  assign busy = sram_enable || (|tag_band[0]) || (|tag_band[1]) || (|held_band) || (|kept_band);
+  assign copy_busy = copying;
+
+  assign busy = sram_enable || (|tag_band[0]) || (|tag_band[1]) || (|held_band) || (|kept_band)
+              || copying || copy_tag[0] || copy_tag[1] || copy_held || publish_write;
 
 endmodule

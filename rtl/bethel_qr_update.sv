@@ -8,6 +8,7 @@ module bethel_qr_update
   input  logic                       scan_en,
   input  logic                       active,
   input  logic                       start,
+  input  logic                       copy_tick,
   input  logic [3:0]                 forget,
   input  logic                       beam_valid,
   input  logic [2:0]                 beam_tag,
@@ -99,7 +100,8 @@ module bethel_qr_update
     assign beam_lanes[b*SAMPLE_BITS +: LANE_BITS] = LANE_BITS'(conj_q >>> INPUT_SHIFT);
   end
 
-  // acceptance and publication
+  // acceptance and publication; a beam snapshot is also discarded while the factor is being copied
+  logic       copy_busy;
   logic       accept;
   logic       qualifies;
   logic       already;
@@ -108,10 +110,10 @@ module bethel_qr_update
   logic       published_parity;
   logic [9:0] published_age;
 
-  assign qualifies = (beam_tag[1:0] == 2'd1) || ((BANDS == 1) && (beam_tag[1:0] == 2'd2));
+  assign qualifies = (beam_tag[1:0] == 2'd1) || (beam_tag[1:0] == 2'd2);
   assign already = published_recent && (published_parity == beam_tag[2]);
   assign publish_fold = qualifies && !already;
-  assign accept = beam_valid && !holding[0];
+  assign accept = beam_valid && !holding[0] && !copy_busy;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,8 +271,12 @@ module bethel_qr_update
     );
   end
 
-  // working factor
-  logic factor_busy;
+  // working factor, copied into the published factor at the copy tick when no fold is at work
+  logic             factor_busy;
+  logic             copy_request;
+  logic [BANDS-1:0] band_active;
+
+  assign copy_request = copy_tick && !beam_valid && !start_seen && !clearing && !factor_busy && !(|band_active);
 
   bethel_qr_factor #(
     .BANDS (BANDS)
@@ -287,6 +293,8 @@ module bethel_qr_update
     .request_entry   (request_entry),
     .request_publish (request_publish),
     .grant           (grant),
+    .copy_request    (copy_request),
+    .copy_busy       (copy_busy),
     .read_valid      (read_valid),
     .read_entry      (read_entry),
     .read_data       (read_data),
@@ -298,7 +306,6 @@ module bethel_qr_update
   );
 
   // occupancy
-  logic [BANDS-1:0] band_active;
 
   for (genvar b = 0; b < BANDS; b++) begin : g_occupancy
     assign band_active[b] = band_busy[b] || rotator_busy[b];

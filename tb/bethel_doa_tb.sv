@@ -863,6 +863,23 @@ module bethel_doa_tb;
     check_counters("tracking");
   endtask
 
+  // one snapshot per period, taken at slot 0 and then at slot 3: each fold must reach the fit
+  task automatic test_slow_stream();
+    reset_all();
+    run_session("slow_slot0", 1'b1, 1'b1);
+    run_session("slow_slot3", 1'b0, 1'b1);
+    check_core_counters("slow stream");
+    check_counters("slow stream");
+  endtask
+
+  // a steering vector of -1 - 1j in every entry at p0: the seed's column 0 has a squared norm of 2^34
+  task automatic test_norm_edge();
+    reset_all();
+    run_session("norm_edge", 1'b1, 1'b1);
+    check_core_counters("norm edge");
+    check_counters("norm edge");
+  endtask
+
   // a table word rewritten with its own value: a write that completes, repeats or is lost leaves
   // the table as it was, and any other outcome shows in the reports of a later session
   logic [15:0] same_address;
@@ -1335,6 +1352,8 @@ module bethel_doa_tb;
       "ring_reset": test_ring_reset();
       "errors": test_errors();
       "config": test_config();
+      "slow_stream": test_slow_stream();
+      "norm_edge": test_norm_edge();
       default: fail({"unknown test ", test_name});
     endcase
 

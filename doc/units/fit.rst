@@ -225,7 +225,7 @@ The fit floor of 16 holds a column whose eigenvalue lies more than 2^16 below th
 Reciprocal square root
 ^^^^^^^^^^^^^^^^^^^^^^
 
-For a squared norm N at binary point 30 the unit takes t = 0 when N >= 2^32, t = 1 when N >= 2^30 and t = 2 otherwise, and the 16-bit mantissa M = ((N << 2t) >> 18) mod 2^16. S is the largest 16-bit integer with S^2 M <= 2^44, found one bit per cycle from bit 15 down. The recurrence keeps the remainder E = 2^44 - S^2 M and the terms G = 2^(k+1) S M and H = 2^(2k) M. Bit k is set when E - G - H >= 0, and then E becomes E - G - H and G becomes G/2 + H, otherwise G becomes G/2. H is divided by 4 every step, and every step is exact. The sum T = G + H of the next step is formed for both outcomes while the current bit is decided (G/2 + H + H/4 when it is set, G/2 + H/4 otherwise), so each step needs only the subtraction E - T before its decision. The result r = S << t is 1/sqrt(N / 2^30) at binary point 16. The unit takes 16 cycles and its result can be used 17 cycles after its start.
+For a squared norm N at binary point 30 the unit takes t = 0 when N >= 2^32, t = 1 when N >= 2^30 and t = 2 otherwise, and the 16-bit mantissa M = min((N << 2t) >> 18, 2^16 - 1), which saturates only at N = 2^34. S is the largest 16-bit integer with S^2 M <= 2^44, found one bit per cycle from bit 15 down. The recurrence keeps the remainder E = 2^44 - S^2 M and the terms G = 2^(k+1) S M and H = 2^(2k) M. Bit k is set when E - G - H >= 0, and then E becomes E - G - H and G becomes G/2 + H, otherwise G becomes G/2. H is divided by 4 every step, and every step is exact. The sum T = G + H of the next step is formed for both outcomes while the current bit is decided (G/2 + H + H/4 when it is set, G/2 + H/4 otherwise), so each step needs only the subtraction E - T before its decision. The result r = S << t is 1/sqrt(N / 2^30) at binary point 16. The unit takes 16 cycles and its result can be used 17 cycles after its start.
 
 Gram-Schmidt
 ~~~~~~~~~~~~

@@ -179,6 +179,16 @@ def main():
     case.fit(empty, fresh=False)
     case.write()
 
+    # a(64) = -1 - 1j in every entry: the seed's column 0 has a squared norm of exactly 2^34, whose
+    # mantissa saturates at 0xFFFF, and u0 comes out a unit vector
+    edge = list(vectors)
+    edge[64] = [(-32768, -32768)] * fit.ROWS
+    case = Case("norm_edge", edge, 64, 20)
+    published = covariance_factor([(40.3, 1.0), (66.7, 0.3)], 0.01, 1 << 21)
+    case.fit(published)
+    case.fit(published)
+    case.write()
+
     case = Case("fallback", vectors, 30, 80)
     u1 = [case.state.u[m][1] for m in range(fit.ROWS)]
     published = rank_one_factor(u1, (1 << 23) - 1)

@@ -69,12 +69,17 @@ def spaced_arrivals(gaps):
     return arrivals
 
 
+# the bench runs a session until this many cycles after its last beam, with copy ticks
+SESSION_TAIL = 1500
+
+
 def session(rng, rotators, k, arrivals, lines, window=True):
     lines.append(f"S {k} {int(window)}")
     rules = qr.Snapshots(rotators)
     factor = qr.empty_factor()
     writes = [(address, 0) for address in range(qr.ENTRIES)]
-    publications = []
+    factors = [factor]
+    events = []
     for cycle, parity, slot in arrivals:
         kind = rng.random()
         if kind < 0.4:
@@ -89,17 +94,22 @@ def session(rng, rotators, k, arrivals, lines, window=True):
         if not accepted:
             continue
         factor = qr.fold(factor, beams, k)
+        factors.append(factor)
         order = qr.write_order()
         writes.extend((address, qr.pack_word(*factor[address])) for address in order)
         if publishes:
-            publications.extend((address, qr.pack_word(*factor[address])) for address in order)
-            publications.append(None)
+            events.append((cycle + qr.PUBLISH_DONE_CYCLES, [(a, factor[a]) for a in order]))
+    rules.finish(arrivals[-1][0] + SESSION_TAIL)
+    for tick, folds in rules.copies:
+        copied = factors[folds]
+        events.append((tick + qr.COPY_DONE_CYCLES, [(a, copied[a]) for a in range(qr.ENTRIES)]))
+    events.sort(key=lambda event: event[0])
     for address, word in writes:
         lines.append(f"W {address} {word:016x}")
-    for item in publications:
-        if item is not None:
-            lines.append(f"P {item[0]} {item[1]:016x}")
-    lines.append(f"D {publications.count(None)}")
+    for _, entries in events:
+        for address, entry in entries:
+            lines.append(f"P {address} {qr.pack_word(*entry):016x}")
+    lines.append(f"D {len(events)}")
     for address in range(qr.ENTRIES):
         lines.append(f"F {address} {qr.pack_word(*factor[address]):016x}")
     lines.append("E")
@@ -115,6 +125,11 @@ def main():
         session(rng, rotators, 4, slot_arrivals(range(1, 13)), lines)
         slots = [s for s in range(1, 26) if s not in (9, 10, 11, 12, 13)]
         session(rng, rotators, 10, slot_arrivals(slots), lines)
+        # one snapshot per period taken at slot 0, one at slot 3, and one per 512 cycles at slots 0
+        # and 2: folds that do not publish as they write reach the published factor by the copy
+        session(rng, rotators, 6, slot_arrivals(range(4, 48, 4)), lines)
+        session(rng, rotators, 5, slot_arrivals(range(3, 47, 4)), lines)
+        session(rng, rotators, 8, slot_arrivals([s for s in range(4, 40) if s % 4 in (0, 2)]), lines)
         if rotators == 1:
             # band 0 release at its boundary, and two folds of one period in slots 1 and 2
             hold = qr.band0_cycles(1)

@@ -6,6 +6,7 @@ module qr_bench #(
   localparam int ENTRIES = 36;
   localparam int MAX_BEAMS = 64;
   localparam int TIMEOUT = 20000;
+  localparam int SESSION_TAIL = 1500;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -20,6 +21,7 @@ module qr_bench #(
   logic [63:0] publish_data;
   logic publish_done;
   logic busy;
+  logic copy_tick;
 
   bethel_qr_update #(
     .BANDS (BANDS)
@@ -29,6 +31,7 @@ module qr_bench #(
     .scan_en       (1'b0),
     .active        (active),
     .start         (start),
+    .copy_tick     (copy_tick),
     .forget        (forget),
     .beam_valid    (beam_valid),
     .beam_tag      (beam_tag),
@@ -41,6 +44,14 @@ module qr_bench #(
   );
 
   always #3472 clk = ~clk;
+
+  // monitors
+  int timer = 0;
+
+  // core control's copy tick, at count 640 of every period on the cases' timer, which is one ahead
+  // of the bench's, and none after the session's tail
+  int tick_limit = 0;
+  assign copy_tick = active && ((timer + 1) % 1024 == COPY_AT) && (timer + 1 <= tick_limit);
 
   int passed = 0;
   int failed = 0;
@@ -68,8 +79,6 @@ module qr_bench #(
   logic [2:0] beam_tags [MAX_BEAMS];
   logic [8*2*BEAM_BITS-1:0] beam_words [MAX_BEAMS];
 
-  // monitors
-  int timer = 0;
   int done_seen = 0;
   int publish_run = 0;
   int last_publish_timer = 0;
@@ -177,7 +186,10 @@ module qr_bench #(
     next_beam = 0;
     waited = 0;
     done_seen = 0;
-    while ((next_beam < beam_count || busy) && waited < TIMEOUT + beam_cycle[beam_count-1]) begin
+    // a session runs past the copy tick that follows its last fold
+    tick_limit = beam_cycle[beam_count-1] + SESSION_TAIL;
+    while ((next_beam < beam_count || busy || timer < beam_cycle[beam_count-1] + SESSION_TAIL)
+           && waited < TIMEOUT + beam_cycle[beam_count-1]) begin
       beam_valid <= 1'b0;
       if (next_beam < beam_count && timer + 1 == beam_cycle[next_beam]) begin
         beam_valid <= 1'b1;
