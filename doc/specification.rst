@@ -7,7 +7,7 @@ Bethel-DOA is a hard macro in IHP SG13G2 that tracks two directions of arrival f
 Structure
 =========
 
-The stream enters the pass-through registers at the west pins and leaves from a second set of registers at the east pins. The west registers also feed the snapshot buffer, which stores complete snapshots in a 256x48 SRAM. At the start of every 256-cycle slot the beam MAC takes the oldest stored snapshot, multiplies it by the beam matrix and delivers eight beam samples to the QR update. The QR update folds them into the working factor, and one fold in each report period also writes the published factor. The fit reads the published factor once per period and hands two angles and four flags to the report register at the south pins. The ring stage on ck_ring holds the configuration and status registers and sends table writes across to the core, where the beam MAC and the fit own the table SRAMs. Core control copies the configuration when the instance is enabled, runs the period timer and drains the units when it is disabled.
+The stream enters the pass-through registers at the west pins and leaves from a second set of registers at the east pins. The west registers also feed the snapshot buffer, which stores complete snapshots in a 256x48 SRAM. At the start of every 256-cycle slot the beam MAC takes the oldest stored snapshot, multiplies it by the beam matrix and delivers eight beam samples to the QR update. The QR update folds them into the working factor and publishes every fold to the published factor, either as the fold writes or by a copy of the working factor. The fit reads the published factor once per period and hands two angles and four flags to the report register at the south pins. The ring stage on ck_ring holds the configuration and status registers and sends table writes across to the core, where the beam MAC and the fit own the table SRAMs. Core control copies the configuration when the instance is enabled, runs the period timer and drains the units when it is disabled.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,8 @@ Core control counts a 10-bit timer from 0 in the first active cycle, wrapping ev
      - fit start, after which the fit reads the published factor during counts 128 to 507
    * - 512 to 127 of the next period
      - the only counts at which publication writes may occur
+   * - 640
+     - copy tick, at which the QR update copies the working factor into the published factor if it is unpublished and no fold is at work
    * - 841
      - the fit has finished, 713 cycles after its start
    * - 896
@@ -128,11 +130,11 @@ Core control counts a 10-bit timer from 0 in the first active cycle, wrapping ev
 
 The beam MAC needs 256 cycles per snapshot and delivers its eight beams 268 cycles after the slot start, with a beam_valid pulse. Each beam snapshot carries a tag, the period parity and the slot number at the slot start that began it. The QR update has one rotator pipeline, so its single band (band 0) covers all eight rows. It holds a fold for 330 cycles after the beam_valid, and the fold writes its last entry 352 cycles after the beam_valid. A beam snapshot that arrives while band 0 still holds a fold is discarded. At one snapshot per slot the next beams arrive 256 cycles after an accepted fold and are discarded, and those after 512 cycles are accepted, so every second snapshot is folded.
 
-The factor is published by tag, not by counting folds. The first fold in a period whose beam snapshot carries slot 1 or slot 2 writes its rows into the published factor as well as the working factor. At one snapshot per slot the folded snapshots alternate between slots 0 and 2 or between slots 1 and 3, so one of them carries slot 1 or 2 and every period publishes. A slot 1 fold writes from count 568 to 876 and a slot 2 fold from count 824 to count 108 of the next period, both inside the window from 512 to 127. The fit always starts at count 128 and reads the factor only in its first 187 cycles, so publication and the fit's reads never overlap, whatever the stream rate. A slower stream only leaves some periods without a publication. The fit then reuses the published factor and sets flags[3] in its report.
+A fold publishes as it writes when its beam snapshot carries slot 1 or slot 2 and no fold has yet published so in the same report period: it writes its rows into the published factor as well as the working factor, a slot 1 fold from count 568 to 876 and a slot 2 fold from count 824 to count 108 of the next period, both inside the window from 512 to 127. Any other fold leaves the factor unpublished when it completes. At the copy tick, count 640 of every period while the instance is running, the QR update copies an unpublished working factor into the published factor when no fold is at work and no beam snapshot arrives in that cycle. The copy writes from count 645 to 680, and a beam snapshot that arrives during counts 641 to 676 is discarded; the MAC never delivers one then, since its beams arrive at counts 12, 268, 524 and 780. A fold at work at count 640 is a slot 1 fold, which publishes as it writes. Every fold is therefore published by count 876 of the period in which it completes, at any stream rate and phase that the interface allows: the fold of a snapshot taken at slot 0, 1 or 2 of period n reaches the fit that starts in period n+1, and that of a snapshot taken at slot 3 of period n (completed at count 364 of period n+1 and copied at count 640) reaches the fit of period n+2. The fit always starts at count 128 and reads the factor only during counts 128 to 507, so publication and the fit's reads never overlap. A fit sets flags[3] in its report when no publication has ended since the previous fit start, which happens only when no fold has completed since the previous publication; it then reuses the published factor.
 
-A snapshot that the beam MAC takes at the start of slot 1 of period n is thus published by count 876 of the same period, read by the fit from count 128 of period n+1 and reported at count 896 of period n+1. One taken at the start of slot 2 is published by count 108 of period n+1 and reported at the same count 896 of period n+1.
+A snapshot that the beam MAC takes at the start of slot 1 of period n is thus published by count 876 of the same period, read by the fit from count 128 of period n+1 and reported at count 896 of period n+1. One taken at the start of slot 2 is published by count 108 of period n+1, and one taken at slot 0 is copied by count 680 of period n, and both are reported at the same count 896 of period n+1.
 
-The QR update also supports two and three pipelines (ROTATORS = 2 or 3). Band 0 is then free after 159 or 116 cycles, every snapshot is folded and only a slot 1 fold publishes. The fold still ends 352 cycles after its beam_valid.
+The QR update also supports two and three pipelines (ROTATORS = 2 or 3). Band 0 is then free after 159 or 116 cycles and every snapshot is folded. The same publication rules hold, and the fold still ends 352 cycles after its beam_valid.
 
 Formats
 =======

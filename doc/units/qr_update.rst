@@ -1,7 +1,7 @@
 QR update
 ---------
 
-bethel_qr_update folds every accepted beam snapshot into the upper triangular factor R of the beamspace covariance, with exponential forgetting. The fold follows the two-step complex rotation of "Realizing Sample Matrix Inversion (SMI) in Digital BeamForming (DBF) System" (section III, equation 17): for each row a phase pass turns the leading beam sample real, and a Givens pass rotates the row of R against the remaining samples. The rotations run on ROTATORS rotator pipelines (bethel_rotator), each driven by a band sequencer (bethel_qr_band) that owns a contiguous band of rows. The rotated samples flow from band to band, so a band starts the next fold as soon as it has finished its own rows of the current one. The 36 entries of R sit in the working factor SRAM, which bethel_qr_factor shares between the bands by fixed priority. One fold per report period also writes every entry to the fit's published factor.
+bethel_qr_update folds every accepted beam snapshot into the upper triangular factor R of the beamspace covariance, with exponential forgetting. The fold follows the two-step complex rotation of "Realizing Sample Matrix Inversion (SMI) in Digital BeamForming (DBF) System" (section III, equation 17): for each row a phase pass turns the leading beam sample real, and a Givens pass rotates the row of R against the remaining samples. The rotations run on ROTATORS rotator pipelines (bethel_rotator), each driven by a band sequencer (bethel_qr_band) that owns a contiguous band of rows. The rotated samples flow from band to band, so a band starts the next fold as soon as it has finished its own rows of the current one. The 36 entries of R sit in the working factor SRAM, which bethel_qr_factor shares between the bands by fixed priority. A fold of slot 1 or 2 also writes every entry to the fit's published factor, and any other fold is published by a copy of the working factor at the next copy tick.
 
 ROTATORS comes from bethel_pkg and reaches the unit as the parameter BANDS, which the top leaves at its default. Values 1, 2 and 3 are supported.
 
@@ -255,11 +255,13 @@ Forgetting is applied to every entry of row i as it is read, so each entry is fo
 Acceptance and publication
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A beam_valid is accepted when band 0 holds no fold, and its samples are loaded into band 0 in the same cycle. Otherwise the snapshot is discarded without any effect. With two or three pipelines band 0 is free again after 159 or 116 cycles, so every snapshot is folded. With one pipeline a snapshot 256 cycles after an accepted one is discarded and one 512 cycles after it is accepted.
+A beam_valid is accepted when band 0 holds no fold and no copy is running, and its samples are loaded into band 0 in the same cycle. Otherwise the snapshot is discarded without any effect. With two or three pipelines band 0 is free again after 159 or 116 cycles, so every snapshot that the MAC delivers is folded. With one pipeline a snapshot 256 cycles after an accepted one is discarded and one 512 cycles after it is accepted.
 
-The decision to publish is taken when a fold is accepted. A fold publishes when its slot qualifies and no fold has yet published in the same report period. Slot 1 qualifies, and with one pipeline slot 2 as well. Two folds are in the same report period when their period parities match and their beam_valid pulses lie less than 1,024 cycles apart. The unit keeps the parity of the last publishing fold and a 10-bit age counter for this. Every write of a publishing fold appears on publish_write, publish_addr and publish_data in the same cycle as at the working factor, and publish_done follows the write of address 35, which is always the fold's last.
+The decision to publish as the fold writes is taken when a fold is accepted. A fold publishes so when its slot is 1 or 2 and no fold has yet published so in the same report period. Two folds are in the same report period when their period parities match and their beam_valid pulses lie less than 1,024 cycles apart. The unit keeps the parity of the last publishing fold and a 10-bit age counter for this. Every write of a publishing fold appears on publish_write, publish_addr and publish_data in the same cycle as at the working factor, and publish_done follows the write of address 35, which is always the fold's last.
 
-The publication window follows from the MAC's 268 cycles from slot start to beam_valid. A slot 1 fold writes from timer 568 to 876. A slot 2 fold, which publishes only with one pipeline, writes from 824 to 108 of the next period, 19 cycles ahead of the fit start at 128.
+bethel_qr_factor marks the factor unpublished when a fold writes address 35 without publishing, and clears the mark at every publish_done and at the clearing after start. copy_tick comes from core control at timer 640 while the instance is running. When the mark is set at copy_tick, no band, rotator or factor access is at work, no clearing runs and no beam_valid comes in that cycle, the factor module reads addresses 0 to 35 in 36 cycles at the lowest priority, puts each raw word (before forgetting) on publish_write, publish_addr and publish_data four cycles after its read, and ends with publish_done. busy covers the copy.
+
+The publication window follows from the MAC's 268 cycles from slot start to beam_valid. A slot 1 fold writes from timer 568 to 876. A slot 2 fold writes from 824 to 108 of the next period, 19 cycles ahead of the fit start at 128. A copy writes from 645 to 680, after a slot 0 fold has ended at 620 and before the next beam_valid at 780. A fold is at work at timer 640 only if it took a slot 1 snapshot, which publishes as it writes, so every completed fold is published by timer 876 of the period in which it completes.
 
 Clock gating and busy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -291,6 +293,9 @@ Results
    * - last publication write, slot 2 fold, one pipeline
      - by timer 127
      - timer 108
+   * - copy writes after the copy tick at timer 640
+     - inside 512 to 127
+     - timers 645 to 680
 
 .. list-table:: Trial synthesis (yosys read_slang and abc on the slow library, no buffering or sizing)
    :header-rows: 1
@@ -326,6 +331,6 @@ model/cordic.py models one rotator pipeline bit-exactly, including its stored de
 
 tests/rotator/run.sh builds the rotator bench with Verilator in build/work/qr/rotator and drives the 509 slots of tests/cases/rotator/slots.hex, written by tests/rotator/gen_cases.py: vectoring on both axes and in all four quadrants at full scale (including -2^23) and near zero, each followed by rotation slots, random slots across the lane range and the slots of real folds, with gaps of 0 to 5 cycles. Every output is compared bit for bit and every pass is timed.
 
-tests/qr/run.sh builds the unit bench with the kit's SRAM model for the package's ROTATORS and, by parameter override, for the other two values, and runs tests/cases/qr/folds_r1.txt to folds_r3.txt from tests/qr/gen_cases.py. Each file holds a session at k = 4 and one at k = 10 with random, small and full-scale beams, one snapshot per slot with a gap of five slots, and the beam_valid cycles of the MAC. The file for one pipeline adds a session at k = 7 whose beams come 329, 330 and 331 cycles after an accepted one, and two accepted folds in slots 1 and 2 of one period, of which only the first publishes. The bench compares every write at the working factor by address and order, every publication write, the count of publish_done and the writes before each, the final SRAM contents and busy, and checks that publication writes fall between timer 512 and 127.
+tests/qr/run.sh builds the unit bench with the kit's SRAM model for the package's ROTATORS and, by parameter override, for the other two values, and runs tests/cases/qr/folds_r1.txt to folds_r3.txt from tests/qr/gen_cases.py. Each file holds a session at k = 4 and one at k = 10 with random, small and full-scale beams, one snapshot per slot with a gap of five slots, and the beam_valid cycles of the MAC, and three sessions whose folds publish only by the copy: one snapshot per period at slot 0, one per period at slot 3, and one per 512 cycles at slots 0 and 2. The file for one pipeline adds a session at k = 7 whose beams come 329, 330 and 331 cycles after an accepted one, and two accepted folds in slots 1 and 2 of one period, of which only the first publishes as it writes and the second by the copy. The bench drives copy_tick at timer 640 and runs each session 1,500 cycles past its last beam, so that the copy after the last fold is seen. It compares every write at the working factor by address and order, every publication write, the count of publish_done and the writes before each, the final SRAM contents and busy, and checks that publication writes fall between timer 512 and 127.
 
 Both benches were seen to fail on a corrupted expected value. The top-level effects of the unit (drain on disable, publication against the fit's reads) are left to the top-level testbench.
