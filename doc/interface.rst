@@ -185,14 +185,14 @@ A snapshot is eight beats of four elements each. Beat k carries elements 4k to 4
    * - [24m+11:24m]
      - Q of element 4k+m
 
-Two beats of one snapshot are at least four cycles apart, that is, at least three cycles with strm_in_valid low lie between them. The source sends no more than one snapshot per 256 cycles on average. The stream has no ready signal, and the macro never holds it back.
+Two beats of one snapshot are at least four cycles apart, that is, at least three cycles with strm_in_valid low lie between them. A beat is a cycle with strm_in_valid high, and strm_in_sop and strm_in_data are ignored in every other cycle. The source sends no more than one snapshot per 256 cycles on average. The stream has no ready signal, and the macro never holds it back.
 
 The east outputs repeat the west inputs two cycles later. In every cycle n, strm_out_data, strm_out_valid and strm_out_sop in cycle n+2 equal strm_in_data, strm_in_valid and strm_in_sop in cycle n. This holds whatever the enable, the configuration, the contents of the beats or either reset, since the two register stages have no reset and run on the ungated clock. After power-up the outputs are unknown for the first two cycles.
 
 Snapshot intake
 ---------------
 
-An instance takes snapshots from the stream only while it is running (see `Enable and disable`_). The first beat it can take is the one at the west pins in the first active cycle, and a snapshot whose sop came earlier is ignored up to the next sop. A snapshot is stored when it has exactly eight beats with sop on the first only, every beat comes at least four cycles after the previous beat of any kind, and fewer than 16 snapshots are stored when its sop arrives. A snapshot in the buffer counts as stored until the beam MAC has finished reading it. Only a stored snapshot is processed, and every other snapshot is dropped and counted in SNAPSHOT_DROPS.
+An instance takes snapshots from the stream only while it is running (see `Enable and disable`_). The first beat it can take is the one at the west pins in the first active cycle, and a snapshot whose sop came earlier is ignored up to the next sop. A snapshot is stored when it has exactly eight beats with sop on the first only, every beat comes at least four cycles after the previous beat of any kind, and fewer than 16 snapshots are stored when its sop arrives. A snapshot in the buffer counts as stored until the beam MAC has finished reading it. The place of a snapshot is free again for a sop that is at the west pins 241 or more cycles after the slot start at which the beam MAC took it. Only a stored snapshot is processed, and every other snapshot is dropped and counted in SNAPSHOT_DROPS.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ The ring carries packets of seven bytes, most significant byte first, with ring_
      - table write
      - the data word is written into the beam matrix or the angle table when the frame ends
 
-Each instance delays the ring by exactly two ck_ring cycles. ring_out_data and ring_out_frame in cycle n+2 equal ring_in_data and ring_in_frame in cycle n, except that the header's hop field is rewritten and a read's data bytes are replaced. The instance that executes a packet is chosen by its hop count.
+Each instance delays the ring by exactly two ck_ring cycles. ring_out_data and ring_out_frame in cycle n+2 equal ring_in_data and ring_in_frame in cycle n, except that the header's hop field is rewritten and a read's data bytes are replaced. ring_out_data is free in a cycle with ring_out_frame low, except during a ring reset and in the first cycle after it, where it is 0. The instance that executes a packet is chosen by its hop count.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ A frame of fewer or more than seven bytes is executed nowhere and increments FRA
 Registers
 ---------
 
-Addresses are 16 bits and data 32 bits. Bits not listed read 0. A write to a read-only or unlisted address is dropped and counted in WRITE_DROPS, and a read of an unlisted address returns 0.
+Addresses are 16 bits and data 32 bits. Bits not listed read 0 and are ignored on write. A write to a read-only or unlisted address is dropped and counted in WRITE_DROPS, and a read of an unlisted address returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ Addresses are 16 bits and data 32 bits. Bits not listed read 0. A write to a rea
      - ro
      - 0
 
-Every counter is 16 bits wide and wraps. SNAPSHOT_DROPS and REPORT_DROPS are counted in the core and copied into the ring domain continuously, so a value read there is never more than 16 ck_ring cycles older than the core's count.
+Every counter is 16 bits wide and wraps. SNAPSHOT_DROPS and REPORT_DROPS are counted in the core and copied into the ring domain continuously, so a value read there is never more than 16 ck_ring cycles older than the core's count, except during a core reset and for 16 ck_ring cycles after it ends, when it can still be the count from before the reset.
 
 The instance is idle when CONTROL.enable is 0, STATUS.core_active is 0 and STATUS.core_ready is 1. A write is accepted or dropped when its frame ends, by the rules below. A dropped write changes nothing and increments WRITE_DROPS once.
 
@@ -404,7 +404,7 @@ The instance is idle when CONTROL.enable is 0, STATUS.core_active is 0 and STATU
    * - CONTROL with bit 0 set
      - idle and no table write in flight
    * - FORGET
-     - idle and the value is 4 to 10
+     - idle and bits [3:0] are 4 to 10
    * - BEAM_SHIFT, WEIGHTS, INDICES
      - idle
    * - table write
@@ -434,7 +434,7 @@ A table write crosses into ck_core and is written into its SRAM a few ck_core cy
      - none
      - dropped and counted
 
-Coefficients and steering vector entries are 16-bit signed fractions (value times 2^15). Steering vector a(p), p = 0 to 127, has eight complex entries a0 to a7, each stored as {I[15:0], Q[15:0]}.
+Coefficients and steering vector entries are 16-bit signed fractions (value times 2^15). Steering vector a(p), p = 0 to 127, has eight complex entries a0 to a7, each stored as {I[15:0], Q[15:0]}. The fit does not divide a score by |a(p)|^2, so every steering vector must have the same norm for the angles to be unbiased.
 
 .. list-table::
    :header-rows: 1

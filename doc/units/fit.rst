@@ -248,7 +248,7 @@ Column 1 tries up to three candidates y in order and takes the first that is not
      - the previous u1
      - parallel test
    * - 3
-     - e_m, m the entry of the new u0 with the smallest abs(I) + abs(Q), the lowest m on ties, with d = conj(u0(m)) << 6
+     - e_m, with exactly 1.0 (2^15 at binary point 15) in entry m, m the entry of the new u0 with the smallest abs(I) + abs(Q), the lowest m on ties, with d = conj(u0(m)) << 6
      - none
 
 Candidate 3 always passes, since the chosen entry has a squared magnitude of at most 1/4, so the squared norm of e_m - conj(u0(m)) u0 is at least 3/4. The chosen candidate gives u1 = z r(N). flags[2] is set when candidate 1 was held, whichever candidate was then taken. Candidate 1 is tested against u0 as it stands after column 0, the new value or the held one.
