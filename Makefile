@@ -65,7 +65,7 @@ early: $(FLOW_OUT)/placed.odb
 # since the flow's stages set the time of the test
 TEST_JOBS ?= 4
 test:
-	$(MAKE) -j $(TEST_JOBS) --output-sync=target place early check-floorplan test-sources
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target place early check-floorplan check-floorplan-case test-sources
 
 test-sources:
 	nice -n 10 $(MAKE) unit signoff-function

@@ -1,4 +1,4 @@
-"""Floorplan and scan check of a placed bethel_doa database (openroad -python -exit flow/check_floorplan.py DB)."""
+"""Floorplan, supply and scan check of a placed bethel_doa database (openroad -python -exit flow/check_floorplan.py DB)."""
 
 import argparse
 import re
@@ -305,6 +305,29 @@ def check_chains(block, check):
             check.expect(not is_scan_flop(inst), f"synchronizer first stage {inst.getName()} is a scan flop")
 
 
+def check_supplies(block, check):
+    """Every supply pin of every standard cell and SRAM is on a supply net of its own kind."""
+    pins = 0
+    open_pins = []
+    crossed = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = iterm.getNet()
+            name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if net is None:
+                open_pins.append(name)
+            elif net.getSigType() != kind:
+                crossed.append(f"{name} on {net.getName()}")
+    print(f"supply pins: {pins}, {len(open_pins)} unconnected, {len(crossed)} on a net of the other kind")
+    check.expect(pins > 0, "no supply pins in the design")
+    check.expect(not open_pins, f"{len(open_pins)} supply pins are on no net, e.g. {open_pins[:3]}")
+    check.expect(not crossed, f"{len(crossed)} supply pins are on a net of the other kind, e.g. {crossed[:3]}")
+
+
 def check_layers(block, tech, check):
     names = []
     for level in (block.getMinRoutingLayer(), block.getMaxRoutingLayer()):
@@ -340,6 +363,7 @@ def main():
     check_pins(block, check)
     check_corridor(block, check, srams)
     check_chains(block, check)
+    check_supplies(block, check)
     check_layers(block, design.getTech().getDB().getTech(), check)
 
     if check.misses:

@@ -77,10 +77,14 @@ CHECK_FLOORPLAN = openroad -python -no_splash -exit $(FLOW_TCL)/check_floorplan.
 check-floorplan: $(FLOW_OUT)/placed.odb
 	$(CHECK_FLOORPLAN) $(FLOW_OUT)/placed.odb
 
-# the check must reject a database with a misplaced SRAM and a shifted stream pin
+# the check must reject a database with a misplaced SRAM and a shifted stream pin, and one with
+# a standard cell and an SRAM whose supply pins are on no net
 check-floorplan-case: $(FLOW_OUT)/placed.odb
 	$(OPENROAD_RUN) tests/cases/floorplan/sram_on_edge.tcl
 	! $(CHECK_FLOORPLAN) $(FLOW_OUT)/floorplan_case.odb > $(FLOW_OUT)/floorplan_case.log
 	grep -q "working factor .* from the west or east edge" $(FLOW_OUT)/floorplan_case.log
 	grep -q "working factor is placed R0, expected MX" $(FLOW_OUT)/floorplan_case.log
 	grep -q "strm_in_data\[5\] and strm_out_data\[5\] lie at different offsets" $(FLOW_OUT)/floorplan_case.log
+	$(OPENROAD_RUN) tests/cases/floorplan/supply_open.tcl
+	! $(CHECK_FLOORPLAN) $(FLOW_OUT)/supply_case.odb > $(FLOW_OUT)/supply_case.log
+	grep -q "2 supply pins are on no net" $(FLOW_OUT)/supply_case.log

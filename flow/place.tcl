@@ -39,5 +39,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# the buffers of the SRAM pins and of the repairs join the supplies, which the floorplan check counts
+connect_supplies
+
 write_stage placed
 write_def $flow_out/placed.def
