@@ -165,7 +165,9 @@ if {$eco_round == 2} {
 # SRAM inputs near their limit
 # A pin whose slow edge is over 0.5 ns, against its own limit of 0.595 ns, gets a buf_4 in its pin
 # mouth, so that the long wire ends at a cell input.
+# the second round's buffers take names of their own, since the first round's stay in the database
 set buffered 0
+set sram_prefix [expr {$eco_round == 1 ? "eco_sram_in" : "eco_${eco_round}_sram_in"}]
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
     continue
@@ -178,7 +180,7 @@ foreach sram [$block getInsts] {
     set slew [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] slew_max]
     if {$slew > 0.5} {
       lassign [$iterm getAvgXY] found x y
-      place_buffer eco_sram_in_[incr buffered] $net [list $iterm] [microns $x] [sram_edge $sram] sg13g2_buf_4
+      place_buffer ${sram_prefix}_[incr buffered] $net [list $iterm] [microns $x] [sram_edge $sram] sg13g2_buf_4
       puts "eco: [$sram getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns buffered"
     }
   }
