@@ -6,9 +6,15 @@ source flow/extract.tcl
 # The first round edits the route stage's database and routes the changed nets; their new wires can
 # move hold by a few ps at the pins they reach (r13: three scan inputs from +0.05 to -0.03 ns), so a
 # second round repairs what the first round's extraction shows and routes again only if it edits.
+# A buffer that repair adds has no parasitics on its nets until the round's extraction, so a repair
+# can leave a weak buffer on a long routed wire (r19: a buf_1 on 0.129 pF, setup -0.539 ns after the
+# second round). The third round therefore edits no clock and adds no buffer for setup: it only
+# sizes cells and swaps pins on the second round's extraction, whose wires all carry parasitics,
+# repairs hold, and routes again only if it edits.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_input [dict get {1 route 2 eco_1} $eco_round]
-set eco_output [dict get {1 eco_1 2 final} $eco_round]
+set eco_input [dict get {1 route 2 eco_1 3 eco_2} $eco_round]
+set eco_output [dict get {1 eco_1 2 eco_2 3 final} $eco_round]
+set closing [expr {$eco_round == 3}]
 set tag eco_$eco_round
 read_stage $eco_input
 set ::clock_tree_built 1
@@ -53,7 +59,7 @@ global_route -start_incremental
 # 0.186 pF, 0.86 ns). A leaf with a clock pin over 0.15 ns at slow is split at the widest gap
 # between its registers, along their longer extent, and a twin on the same input net takes the group
 # farther from it, at that group's centre.
-foreach entry [tree_buffers] {
+foreach entry [expr {$closing ? {} : [tree_buffers]}] {
   lassign $entry leaf output
   if {[$output getNonDefaultRule] ne "NULL"} {
     continue
@@ -127,7 +133,7 @@ if {$eco_round == 2} {
 # routed wire with a 0.194 ns edge, 0.86 ns late, and trimming its branch for it made the rest of the
 # branch 0.7 ns early.
 foreach inst [$block getInsts] {
-  if {![regexp {^(clock_|clkbuf_)} [$inst getName]]} {
+  if {$closing || ![regexp {^(clock_|clkbuf_)} [$inst getName]]} {
     continue
   }
   set slew [get_property [get_pins [$inst getName]/X] slew_max]
@@ -147,8 +153,10 @@ foreach inst [$block getInsts] {
 # nets without parasitics until the round's extraction, so the second round balances what the first
 # one's wires show.
 set clock_limit 2.55
-trim_branches $clock_limit [expr {$clock_limit - 0.45}]
-balance_leaves {} $clock_limit 0 0.35
+if {!$closing} {
+  trim_branches $clock_limit [expr {$clock_limit - 0.45}]
+  balance_leaves {} $clock_limit 0 0.35
+}
 
 # SRAM clocks
 # The SRAMs' clocks are set on the first round's extraction, once the leaves have settled: each waits
@@ -193,8 +201,13 @@ set tree_nets [get_nets -quiet {clock_* clknet_* ck_core ck_ring}]
 set_dont_touch $tree_cells
 set_dont_touch $tree_nets
 set_max_transition 0.75 [current_design]
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
+if {$closing} {
+  repair_timing -setup -setup_margin 0.05 -max_passes 20 -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
+} else {
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 0 -max_passes 20
+}
 repair_timing -hold -hold_margin 0.05
 
 # reset removal

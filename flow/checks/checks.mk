@@ -13,6 +13,7 @@ CHECK_CHAINS ?= $(FLOW_OUT)/chains.txt
 CHECK_LEF ?= $(RECORD_OUT)/views/bethel_doa.lef
 CHECK_GDS ?= $(RECORD_OUT)/final.gds
 CHECK_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_$(corner).lib)
+CHECK_SHIFT_MODELS ?= $(foreach corner,slow typical fast,$(corner)=$(RECORD_OUT)/views/bethel_doa_shift_$(corner).lib)
 CHECK_SPEF_ARGS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 CHECK_DEF ?= $(RECORD_OUT)/final.def
 CHECK_VIEW_NETLIST ?= $(RECORD_OUT)/views/bethel_doa.v
@@ -46,7 +47,8 @@ check-array-decks:
 	$(CHECKS_PYTHON) $(CHECKS)/array_decks.py $(CHECK_GDS) --odb $(CHECK_ODB) --seams 60
 
 check-models:
-	$(CHECKS_PYTHON) $(CHECKS)/model_vs_flat.py $(CHECK_NETLIST) --models $(CHECK_MODELS) $(CHECK_SPEF_ARGS)
+	$(CHECKS_PYTHON) $(CHECKS)/model_vs_flat.py $(CHECK_NETLIST) --models $(CHECK_MODELS) \
+	  --shift-models $(CHECK_SHIFT_MODELS) $(CHECK_SPEF_ARGS)
 
 check-views:
 	$(CHECKS_PYTHON) $(CHECKS)/views.py $(CHECK_LEF) --gds $(CHECK_GDS) --def $(CHECK_DEF) \

@@ -44,63 +44,69 @@ def slacks(output):
     return table
 
 
-parser = argparse.ArgumentParser(description="Liberty models against flat timing on every port path")
+parser = argparse.ArgumentParser(description="Liberty models against flat timing on every port path, by mode")
 parser.add_argument("netlist", help="routed netlist of the flat block, or its database")
-parser.add_argument("--models", nargs="+", required=True, help="CORNER=model.lib, one for each corner")
+parser.add_argument("--models", nargs="+", required=True, help="CORNER=model.lib of the func mode, one for each corner")
+parser.add_argument("--shift-models", nargs="*", help="CORNER=model.lib of the shift mode, one for each corner")
 parser.add_argument("--spef", nargs="*", help="CORNER=PATH for each corner, or one for all")
 parser.add_argument("--top", default="bethel_doa")
-parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))
-# the asynchronous resets are bounded by a maximum delay that ignores clock latency, which a Liberty
-# model cannot hold, so they are reported and not judged
-parser.add_argument("--unclocked", nargs="*", default=["rst_core_n", "rst_ring_n"])
+parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"), help="constraints of the func mode")
+parser.add_argument("--shift-sdc", default=str(ROOT / "constraints/shift.sdc"), help="constraints of the shift mode")
 args = parser.parse_args()
 
 work = work_dir("model_vs_flat")
-models = by_corner(args.models, "--models")
+modes = [("func", by_corner(args.models, "--models"), args.sdc)]
+if args.shift_models:
+    modes.append(("shift", by_corner(args.shift_models, "--shift-models"), args.shift_sdc))
 spefs = by_corner(args.spef, "--spef")
 netlist = netlist_of(args.netlist, "model_vs_flat").resolve()
 top_model = wrapper(netlist, args.top, work)
 
+# every port is judged, the reset pins too: in func mode they are bounded by a maximum delay that
+# ignores clock latency, and in shift mode they are timed as data against the clocks
 failures = []
-for corner in ("slow", "typical", "fast"):
-    model_file = for_corner(models, corner)
-    if not model_file:
-        cannot_run(f"no model for the {corner} corner")
-    spef = for_corner(spefs, corner)
-    if not spef:
-        failures.append(f"{corner}: no parasitics, flat wires are ideal")
-    common_env = {"CHECK_LIBERTY": " ".join(liberty(corner)), "CHECK_TOP": args.top, "CHECK_SPEF": spef,
-                  "CHECK_SDC": str(need(args.sdc).resolve())}
-    flat = slacks(sta(ROOT / "flow/checks/model_vs_flat.tcl", work / f"flat_{corner}.log", 1800,
-                           env={**common_env, "CHECK_VIEW": "flat", "CHECK_NETLIST": str(netlist)}))
-    model = slacks(sta(ROOT / "flow/checks/model_vs_flat.tcl", work / f"model_{corner}.log", 900,
-                            env={**common_env, "CHECK_VIEW": "model", "CHECK_NETLIST": str(top_model),
-                                 "CHECK_MODEL": model_file}))
-    if set(flat) != set(model):
-        failures.append(f"{corner}: ports differ, {sorted(set(flat) ^ set(model))[:6]}")
-    worst = 0.0
-    compared = 0
-    for name in sorted(set(flat) & set(model)):
-        for index, check in ((1, "setup"), (2, "hold")):
-            flat_slack, model_slack = flat[name][index], model[name][index]
-            flat_timed = abs(flat_slack) < 1e20
-            model_timed = abs(model_slack) < 1e20
-            if flat_timed != model_timed:
-                failures.append(f"{corner}: {name} {check} is timed in only one view "
-                                f"(flat {flat_slack:.3g}, model {model_slack:.3g})")
-                continue
-            if not flat_timed:
-                continue
-            difference = model_slack - flat_slack
-            if name in args.unclocked:
-                print(f"note: {corner}: {name} {check} slack flat {flat_slack:.3f} model {model_slack:.3f} ns, not judged")
-                continue
-            compared += 1
-            worst = max(worst, abs(difference))
-            if abs(difference) > MARGIN_NS:
-                failures.append(f"{corner}: {name} {check} slack flat {flat_slack:.3f} model {model_slack:.3f} ns")
-    figure(f"port_checks_{corner}", compared)
-    figure(f"model_error_{corner}_ps", worst * 1000.0, "{:.1f}")
-    if compared == 0:
-        failures.append(f"{corner}: no timed port path")
+for mode, models, sdc in modes:
+    for corner in ("slow", "typical", "fast"):
+        model_file = for_corner(models, corner)
+        if not model_file:
+            cannot_run(f"no {mode} model for the {corner} corner")
+        spef = for_corner(spefs, corner)
+        if not spef:
+            failures.append(f"{corner}: no parasitics, flat wires are ideal")
+        common_env = {"CHECK_LIBERTY": " ".join(liberty(corner)), "CHECK_TOP": args.top, "CHECK_SPEF": spef,
+                      "CHECK_SDC": str(need(sdc).resolve())}
+        flat = slacks(sta(ROOT / "flow/checks/model_vs_flat.tcl", work / f"flat_{mode}_{corner}.log", 1800,
+                          env={**common_env, "CHECK_VIEW": "flat", "CHECK_NETLIST": str(netlist)}))
+        model = slacks(sta(ROOT / "flow/checks/model_vs_flat.tcl", work / f"model_{mode}_{corner}.log", 900,
+                           env={**common_env, "CHECK_VIEW": "model", "CHECK_NETLIST": str(top_model),
+                                "CHECK_MODEL": model_file}))
+        if set(flat) != set(model):
+            failures.append(f"{mode} {corner}: ports differ, {sorted(set(flat) ^ set(model))[:6]}")
+        worst = 0.0
+        worst_name = "-"
+        compared = 0
+        for name in sorted(set(flat) & set(model)):
+            for index, check in ((1, "setup"), (2, "hold")):
+                flat_slack, model_slack = flat[name][index], model[name][index]
+                flat_timed = abs(flat_slack) < 1e20
+                model_timed = abs(model_slack) < 1e20
+                if flat_timed != model_timed:
+                    failures.append(f"{mode} {corner}: {name} {check} is timed in only one view "
+                                    f"(flat {flat_slack:.3g}, model {model_slack:.3g})")
+                    continue
+                if not flat_timed:
+                    continue
+                difference = model_slack - flat_slack
+                compared += 1
+                if abs(difference) > worst:
+                    worst = abs(difference)
+                    worst_name = f"{name} {check}"
+                if abs(difference) > MARGIN_NS:
+                    failures.append(f"{mode} {corner}: {name} {check} slack flat {flat_slack:.3f} "
+                                    f"model {model_slack:.3f} ns")
+        print(f"{mode} {corner}: {compared} port checks, worst difference {worst * 1000.0:.1f} ps at {worst_name}")
+        figure(f"port_checks_{mode}_{corner}", compared)
+        figure(f"model_error_{mode}_{corner}_ps", worst * 1000.0, "{:.1f}")
+        if compared == 0:
+            failures.append(f"{mode} {corner}: no timed port path")
 verdict(failures)

@@ -72,6 +72,11 @@ expect array_decks "LVS: Netlists do not match" \
 expect model_vs_flat "q setup slack" \
   python3 flow/checks/model_vs_flat.py tests/cases/clock_tree/slow_tree.v --top slow_tree --sdc tests/cases/model_vs_flat/slow_tree.sdc \
     --models tests/cases/model_vs_flat/slow_tree_early_output.lib
+# the same early output in the shift mode's model only
+expect model_vs_flat "shift slow: q setup slack" \
+  python3 flow/checks/model_vs_flat.py tests/cases/clock_tree/slow_tree.v --top slow_tree --sdc tests/cases/model_vs_flat/slow_tree.sdc \
+    --models tests/cases/model_vs_flat/slow_tree_early_output.lib --shift-sdc tests/cases/model_vs_flat/slow_tree.sdc \
+    --shift-models tests/cases/model_vs_flat/slow_tree_early_output.lib
 # one defect for each rule, all seen in the same run
 expect views "strm_in_data\[5\] at y" \
   ${PYTHON_EXE:-python3} flow/checks/views.py tests/cases/views/bad_macro.lef --gds "$work/bad_macro.gds" \
