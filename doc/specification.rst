@@ -310,12 +310,12 @@ The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide 
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
-The synthesis of the database of record (r13, the same netlist as r08 to r12) keeps the RTL's register encodings and array element names, which leaves 1,248,839 um2 of synthesized cells and gives a core of 3,483,903 um2 by the same formula, inside the frozen outline. Its SRAM pin buffers, clock tree, repair, hold buffers and ECO stage bring the standard cells to 1,410,906 um2, 1.130 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,410,906) / 3,486,598 = 52.2% (flow/checks/utilization.py, r13: 52.16%), inside the utilization check's band of 52 to 56%. r11 came to 1,490,711 um2 (1.194) and 54.45%, with 3,454 clock pad buffers and 790 dummy loads that r13's tree does without.
+The synthesis of the database of record (r19, RTL 09c914c) keeps the RTL's register encodings and array element names, which leaves 1,256,185 um2 of synthesized cells and gives a core of 3,499,956 um2 by the same formula, 0.4% over the frozen outline's core: the planned utilization is 54.2%, within the floorplan check's half point of 54%. Its SRAM pin buffers, clock tree, repair, hold buffers and ECO stage bring the standard cells to 1,417,241 um2, 1.128 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,417,241) / 3,486,598 = 52.3% (flow/checks/utilization.py, r19: 52.34%), inside the utilization check's band of 52 to 56%. Release 1.0's RTL (8b5de52, r13 and r16) came to 1,248,839 um2 synthesized and 52.16%.
 
 Unit sizes
 ----------
 
-The table gives the size of each unit in the synthesized netlist of the database of record (build/bethel_doa/synth.v, from the RTL frozen at 8b5de52), as counted by flow/unit_sizes.py with ``make unit-sizes``. The netlist is flat. Flops, clock gates and SRAMs keep their RTL instance paths, which give their unit, and every other logic cell is counted with the unit of most of the flops, clock gates, SRAMs and output ports that its output reaches through logic. The logic that computes a register's next state therefore goes with that register. Of the 61,971 cells counted by reach, 1,492 reach more than one unit. Areas are the kit's typical Liberty areas, with each flop at the area of the plain flop that synthesis mapped (sg13g2_dfrbpq_1, 48.99 um2). The script fails when a cell has no unit or when its totals differ from the synthesis statistics beside the netlist.
+The table gives the size of each unit in the synthesized netlist of release 1.0's database of record (r13, from the RTL at 8b5de52), as counted by flow/unit_sizes.py with ``make unit-sizes``. The netlist is flat. Flops, clock gates and SRAMs keep their RTL instance paths, which give their unit, and every other logic cell is counted with the unit of most of the flops, clock gates, SRAMs and output ports that its output reaches through logic. The logic that computes a register's next state therefore goes with that register. Of the 61,971 cells counted by reach, 1,492 reach more than one unit. Areas are the kit's typical Liberty areas, with each flop at the area of the plain flop that synthesis mapped (sg13g2_dfrbpq_1, 48.99 um2). The script fails when a cell has no unit or when its totals differ from the synthesis statistics beside the netlist. On r19's netlist (RTL 09c914c) the same count gives 72,101 logic cells with 9,659 flops and 1,044,660 um2 (151,269 cells with the synthesis buffers): the QR update's band and working factor grow to 8,068 cells and 1,239 flops with the publication copy, the reciprocal square root to 2,591 cells, and the other units stay within 3% of the table.
 
 .. list-table:: Synthesized size by unit
    :header-rows: 1

@@ -227,5 +227,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - not read
      - 95,993
      - 1,419,581
+   * - r19 the publication and square-root mends (RTL 09c914c, flow 57a9f4a): synthesis to views, the ECO stage's second and third rounds run by hand, SIGNOFF PASS (29 checks, record written) and every own check
+     - 09c914c
+     - synthesis to sign-off and own checks
+     - +0.016
+     - 0
+     - +0.023
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,496
+     - 1,417,241
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst, r19_publication.rst.
