@@ -209,7 +209,7 @@ Checks of the views
 
 flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Every signal pin must carry antenna figures, its wire areas on routing layers only, and its gate and diffusion areas must equal the sums of the kit's figures over the cell pins on its net in the hand-off netlist, which the check reads by itself. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r19 the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
 
-`make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On r11 the idle test passed on the hand-off netlist with its 7,921 checks in 6,746 ck_core cycles, the same counts as on the RTL. The build takes about ten minutes and the run about 20 s. It passes on r13's netlist too, with the same counts. On release 1.0's netlist (r16) all seven tests of the testbench passed with 0 errors: idle (7,921 checks), core_reset (44,562), ring_reset (52,659), errors (42,414), config (79,806), tracking (107,092) and workload (78,613), in 23 minutes for both builds and runs (runs/r16_release.rst). The chain of four was not run on a hand-off netlist, and Icarus cannot compile the testbench.
+`make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On r11 the idle test passed on the hand-off netlist with its 7,921 checks in 6,746 ck_core cycles, the same counts as on the RTL. The build takes about ten minutes and the run about 20 s. It passes on r13's netlist too, with the same counts. On release 1.0's netlist (r16) all seven tests of the testbench passed with 0 errors: idle (7,921 checks), core_reset (44,562), ring_reset (52,659), errors (42,414), config (79,806), tracking (107,092) and workload (78,613), in 23 minutes for both builds and runs (runs/r16_release.rst). On r19's netlist the new tests slow_stream (60,483 checks) and norm_edge (33,552) and idle (7,921) passed with 0 errors; the other six tests were not run on it. The chain of four was not run on a hand-off netlist, and Icarus cannot compile the testbench.
 
 Sign-off reports
 ----------------

@@ -176,4 +176,4 @@ Own checks
 Not checked
 -----------
 
-`make gatesim-views GATESIM_TESTS="slow_stream norm_edge idle"` on r19's hand-off netlist was running when this record was written. The chain of four did not run on the netlist. Density was not checked. The stricter antenna deck of W16 was not run on r19's GDS. No clean build of r19's commits from an empty folder has been run: the ECO stage's second and third rounds ran by hand as described above.
+After the checks, `make gatesim-views GATESIM_TESTS="slow_stream norm_edge idle"` ran those three tests of the top-level bench on r19's hand-off netlist under Verilator with the kit's models: slow_stream 60,483 checks, norm_edge 33,552, idle 7,921, 0 errors in each, PASS; the other six tests were not run on it. CI (.ci/run with an empty HOME, a fresh clone of 57a9f4a) passed in 1,023 s, beside the array check and the gate-level builds; its floorplan check found 0 of 181,906 supply pins on no net and failed on the bad database as expected. The chain of four did not run on the netlist. Density was not checked. The stricter antenna deck of W16 was not run on r19's GDS. No clean build of r19's commits from an empty folder has been run: the ECO stage's second and third rounds ran by hand as described above.

@@ -25,7 +25,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | west and east pins, views | identical offsets and layers | 107 pairs, 0 mismatches; 304 LEF pins against the GDS, 0 mismatches; antenna figures of 302 signal pins equal to the netlist's | 107 pairs | flow/checks/abutment.py, views.py |
 | array of four | the kit's DRC and LVS | running on r19 when this README was written (r16: DRC on 60 um windows across the seams 0 violations, LVS match) | passed | flow/checks/array_decks.py |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,339 and 277 flops, each shifts through | 7 x 1,327 and 277 | flow/checks/scan_shift.py |
-| testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists; `make gatesim-views` not run on r19's hand-off netlist | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
+| testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists; on r19's hand-off netlist `make gatesim-views` passed slow_stream, norm_edge and idle, 0 errors (the other six tests not run on it) | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
 | no unknown control output after reset | | none unknown in 512 cycles | none | flow/checks/four_state.py |
 | snapshot rate, report period, stream latency | 256 and 1,024 cycles, <= 3 cycles | 256, 1,024, 2 cycles at each of four instances | the same | sign-off goals, tests/chain |
 | publication of every fold | a slower stream only leaves some periods without a publication | every fold published by timer 876 of the period in which it completes; slot 0 and slot 3 streams track both sources | none published at slot 0 or 3 | bench test=slow_stream, tests/qr |
