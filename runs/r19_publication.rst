@@ -167,7 +167,7 @@ Own checks
    * - abutment (abutment.py)
      - 107 west and east pin pairs, 0 mismatches
    * - array decks (array_decks.py)
-     - running when this record was written
+     - DRC on 60 um windows across the three seams of four instances: 0 violations (2,007 s; 4,916 markers at the windows' own edges, which the check sets aside); LVS by Magic and netgen: match (extraction 534 s, 8 warnings; comparison 55 s)
    * - models (model_vs_flat.py)
      - 558 port checks a corner in func and 560 in shift, the reset pins included; largest difference from flat timing 31.4 ps at slow, 23.9 typical and 20.1 fast in each mode (limit 50 ps)
    * - views (views.py)

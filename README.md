@@ -23,7 +23,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | DRC and LVS | the kit's decks, no waiver | DRC 0 violations (main and extra rules), LVS 13 of 13; density not checked (no fill in the macro) | passed (main rules) | sign-off drc, lvs |
 | Liberty models against flat timing | within 50 ps on every port path | every port of func and shift, reset pins included: 31.4 ps at slow, 23.9 typical, 20.1 fast in each mode | 24.6 ps, func without the reset pins | flow/checks/model_vs_flat.py |
 | west and east pins, views | identical offsets and layers | 107 pairs, 0 mismatches; 304 LEF pins against the GDS, 0 mismatches; antenna figures of 302 signal pins equal to the netlist's | 107 pairs | flow/checks/abutment.py, views.py |
-| array of four | the kit's DRC and LVS | running on r19 when this README was written (r16: DRC on 60 um windows across the seams 0 violations, LVS match) | passed | flow/checks/array_decks.py |
+| array of four | the kit's DRC and LVS | DRC on 60 um windows either side of the three seams: 0 violations; LVS by Magic and netgen: match | passed | flow/checks/array_decks.py |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,339 and 277 flops, each shifts through | 7 x 1,327 and 277 | flow/checks/scan_shift.py |
 | testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists; on r19's hand-off netlist `make gatesim-views` passed slow_stream, norm_edge and idle, 0 errors (the other six tests not run on it) | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
 | no unknown control output after reset | | none unknown in 512 cycles | none | flow/checks/four_state.py |
