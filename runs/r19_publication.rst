@@ -147,7 +147,7 @@ Worst setup at slow: +0.0158 ns, u_fit.u_mac.negative_rr to u_fit.u_mac.pp_im_ca
 Own checks
 ----------
 
-`make -k checks`, started at 00:56 beside the sign-off run, ran every own check on the final database and its views. Its idle power check stopped with a permission error on its simulator, which the stopped second check phase was rebuilding at that moment, and `make check-idle-power` alone then passed.
+`make -k checks`, started at 00:56 beside the sign-off run, ran every own check on the final database and its views. Its idle power check stopped with a permission error on its simulator, which the stopped second check phase was rebuilding at that moment, so `make -k checks` ended with status 2 after the eight other checks had passed, and `make check-idle-power` alone then passed.
 
 .. list-table::
    :header-rows: 1
