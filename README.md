@@ -4,7 +4,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 
 ![routed layout of r19 (flow/layout_picture.py): SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: r19 signed off (SIGNOFF PASS); not yet released.** The RTL is commit 09c914c, which mends two faults of release 1.0 (commit 166143b, tag v1.0, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. Run r19 (runs/r19_publication.rst) laid it out with the flow of commit 57a9f4a, on 8 threads, from synthesis to GDS and the views, then ran the whole sign-off with --record, which ended `SIGNOFF PASS bethel_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (record is not compared in a run that writes runs/signoff.csv), then every own check. Two stages of r19 were run by hand after fixes that left their earlier rounds unchanged (the ECO stage's second and third rounds), so a clean `make signoff` of these commits has not yet been run, and no release run was made. The figures below are r19's.
+**Status: not signed off; release 1.0 is the last release.** The RTL is commit 09c914c, which mends two faults of release 1.0 (commit 166143b, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. The specification counts the design as signed off when one `make signoff` from a clean checkout, ECO rounds included, ends with SIGNOFF PASS and every own check passes. No such run of 09c914c has passed yet: run r19 (runs/r19_publication.rst) passed the sign-off command on a database whose ECO rounds 2 and 3 were run by hand. The figures below are r19's, and the hand-off views of record are still release 1.0's.
 
 ## Targets and results
 
@@ -32,11 +32,11 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model; the RTL with one rotator pipeline at 09c914c, in which every fold reaches the published factor (by its own writes for slots 1 and 2, by a copy of the working factor at timer 640 otherwise) and the reciprocal square root saturates its mantissa, each with tests in the top-level bench (slow_stream, norm_edge) and the unit benches that fail on release 1.0's RTL; unit, top-level and chain benches; constraints for func and shift; the flow from synthesis to GDS and the hand-off views (LEF with each signal pin's antenna figures, Liberty for each mode at three corners, netlist, SPEF and an SDC for each mode); the floorplan check's count of supply pins on no net, which CI runs on the placed database and which fails on its bad input (`make check-floorplan-case`); the model check on every port of both modes, the reset pins included; the own checks, each seen failing on its bad input (`make check-bad-inputs`); the ECO stage in three rounds, the third only sizing cells and swapping pins on routed parasitics; r19 signed off.
+Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model; the RTL with one rotator pipeline at 09c914c, in which every fold reaches the published factor (by its own writes for slots 1 and 2, by a copy of the working factor at timer 640 otherwise) and the reciprocal square root saturates its mantissa, each with tests in the top-level bench (slow_stream, norm_edge) and the unit benches that fail on release 1.0's RTL; unit, top-level and chain benches; constraints for func and shift; the flow from synthesis to GDS and the hand-off views (LEF with each signal pin's antenna figures, Liberty for each mode at three corners, netlist, SPEF and an SDC for each mode); the floorplan check's count of supply pins on no net, which CI runs on the placed database and which fails on its bad input (`make check-floorplan-case`); the model check on every port of both modes, the reset pins included; the own checks, each seen failing on its bad input (`make check-bad-inputs`); the ECO stage in three rounds, the third only sizing cells and swapping pins on routed parasitics.
 
 Open and known weaknesses (doc/design_review.rst, W1 to W20):
 
-- r19 is not a clean build: the ECO stage's second round was run by hand after its buffer names were fixed, and its third round, added after the second ended at -0.539 ns, by hand on the second round's files renamed as the stage now names them (runs/r19_publication.rst). `make signoff` from a clean clone of these commits, and a release run, remain to be done; until then release 1.0 (166143b, r16) is the last release.
+- The design is not signed off: no `make signoff` from a clean clone of 09c914c and its flow has yet passed (r19 ran ECO rounds 2 and 3 by hand).
 - The ECO stage makes hundreds of edits: 572, 399 and 40 in r19's three rounds (W14). repair_design in the first two rounds puts buffers on long wires whose new nets have no parasitics until the round's extraction, which the third round exists to correct. Setup at slow has 0.016 ns of margin in r19.
 - Room for the tree's cells is not reserved in placement (W10); the SRAMs' clocks take 5 pad buffers, and table A's SRAM clock arrives 0.158 ns after its earliest read register, since it is tapped from table B's clock buffer; setup and hold are met.
 - Utilization is 52.34%, near the lower end of the utilization check's band.
