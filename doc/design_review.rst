@@ -176,7 +176,7 @@ The following were found while the design was built and tested. They are not fix
      - None measured: the static drop is 0.11% of the supply without them (r11, r13), against 2% for the macro.
      - sign-off ir, runs/r13_closure.rst
    * - W7
-     - Seven mutants of sign-off's draw survive the top-level bench (r19): the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, two publication-guard registers that matter only with two or three rotator pipelines, and the inverted condition of the copy request, which with one pipeline moves the copy to the end of each unpublished fold, always outside the fit's reads. The last fails the QR unit bench (a publication write at timer count 369, outside 512 to 127), which sign-off does not run.
+     - Seven mutants of sign-off's draw survive the top-level bench (r19 and r20): the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, two publication-guard registers that matter only with two or three rotator pipelines, and the inverted condition of the copy request, which with one pipeline moves the copy to the end of each unpublished fold, always outside the fit's reads. The last fails the QR unit bench (a publication write at timer count 369, outside 512 to 127), which sign-off does not run.
      - None seen at the ports. The sign-off command cannot prove them equivalent, so they count as survivors (mutants 28 of 30 and 15 of 20).
      - sign-off mutants
    * - W8
@@ -217,11 +217,11 @@ The following were found while the design was built and tested. They are not fix
      - runs/r14_release.rst (stricter deck, run once on r13's GDS, not part of any check)
    * - W17
      - Up to release 1.0 a fold published only when its snapshot carried slot 1, or slot 2 with one pipeline. A legal stream of one snapshot per 1,024 cycles whose eighth beat lies between timer counts 767 and 1,022 is taken at every slot 0 start: every snapshot was stored, taken and folded, none was published, every report had flags[3] set and the fit kept the factor cleared at enable. Slot 3 failed the same way, and with two or three pipelines slot 2 and the pair of slots 0 and 2. Since r19 every fold is published: folds of slot 1 or 2 as they write, any other by a copy of the working factor at timer 640 (specification, Data flow and schedule).
-     - Fixed in r19. Before it, the tracks of such a stream never moved from their seeds.
+     - Fixed in release 1.1 (r19, r20). Before it, the tracks of such a stream never moved from their seeds.
      - bench test=slow_stream (slot 0 and slot 3 streams, tracks within one table step of the sources), tests/qr (three sessions for each pipeline count); both fail on release 1.0's RTL
    * - W18
      - Up to release 1.0 the reciprocal square root took bits 33 to 18 of the scaled norm as its mantissa, so N = 2^34, where only bit 34 is set, gave M = 0 and r = 65535 instead of 16384. A steering vector of -1 - 1j in every entry reaches it in seeding, and a V column whose parts all normalize to -32768 in a fit. Since r19 the mantissa saturates at 0xFFFF in the RTL, the model and the fit section.
-     - Fixed in r19. Before it, u0 came out four times too long and the reports after it differed.
+     - Fixed in release 1.1 (r19, r20). Before it, u0 came out four times too long and the reports after it differed.
      - bench test=norm_edge, tests/fit case norm_edge; both fail on release 1.0's RTL
    * - W19
      - Up to release 1.0 flow/checks/model_vs_flat.py left rst_core_n and rst_ring_n out of the comparison, and flow/views.tcl wrote Liberty models of the func mode only, so the models' error on the reset pins and on every shift-mode path was never measured. Since r19 the views stage writes a model of each mode at each corner, and the check judges every port of both modes, the reset pins included.
@@ -229,5 +229,5 @@ The following were found while the design was built and tested. They are not fix
      - flow/checks/model_vs_flat.py (a bad shift-mode model fails it)
    * - W20
      - Up to release 1.0 nothing that CI runs counted supply pins on no net: a cell or SRAM whose supply pin matched none of the five global-connection patterns would have passed CI and been found only by sign-off's grid check. The placed database of record had 18,074 supply pins on no net, the buffers of the SRAM pins and of placement repair, which joined the supplies only at the route stage's fill. Since r19 the placement stage joins them, and the floorplan check counts the supply pins of every cell and SRAM and fails on one on no net.
-     - Fixed in r19 for the placed database that CI checks; later stages still join their new cells at the fill, which sign-off's grid check judges on the final database.
+     - Fixed in release 1.1 (r19, r20) for the placed database that CI checks; later stages still join their new cells at the fill, which sign-off's grid check judges on the final database.
      - flow/check_floorplan.py, make check-floorplan-case (fails on a database with two disconnected supply pins)

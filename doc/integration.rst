@@ -92,7 +92,7 @@ rst_core_n and rst_ring_n can be asserted at any time, alone or together, and ne
 Clock insertion
 ---------------
 
-The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, over all sinks, in the routed database of record of run r19. Each corner is timed in an OpenROAD session of its own with that corner's SPEF from the views. The figures carry no derates, since the chip applies its own. The pin is driven with the slew of an sg13g2_buf_4 into the pin's wire, the driver that the macro's constraints assume, but the delay of that buffer is not counted. The mean is the arrival from which the port budgets are counted. The Liberty models carry the same minimum and maximum on each clock pin as min_clock_tree_path and max_clock_tree_path.
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, over all sinks, in the routed database of record of run r20 (release 1.1). Each corner is timed in an OpenROAD session of its own with that corner's SPEF from the views. The figures carry no derates, since the chip applies its own. The pin is driven with the slew of an sg13g2_buf_4 into the pin's wire, the driver that the macro's constraints assume, but the delay of that buffer is not counted. The mean is the arrival from which the port budgets are counted. The Liberty models carry the same minimum and maximum on each clock pin as min_clock_tree_path and max_clock_tree_path.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ The table gives the insertion delay of each clock from its pin to the clock pins
      - 0.330
      - 0.444
 
-The sinks of ck_core include the clock pins of the six SRAMs, and clock gates are not counted as sinks. flow/report_clock_insertion.tcl gives these figures, and `make clock-insertion` runs it at the three corners after the views and writes build/bethel_doa/clock_insertion_CORNER.rpt. It must be run again whenever the database of record changes. flow/checks/clock_tree.py, which holds ck_core to its limits of 2.7 ns and 0.6 ns, counts from the input of the sg13g2_buf_4 instead and so reads about 25 ps more (2.404 ns at slow on r19).
+The sinks of ck_core include the clock pins of the six SRAMs, and clock gates are not counted as sinks. flow/report_clock_insertion.tcl gives these figures, and `make clock-insertion` runs it at the three corners after the views and writes build/bethel_doa/clock_insertion_CORNER.rpt. It must be run again whenever the database of record changes. flow/checks/clock_tree.py, which holds ck_core to its limits of 2.7 ns and 0.6 ns, counts from the input of the sg13g2_buf_4 instead and so reads about 25 ps more (2.404 ns at slow on r20).
 
 The kit has no SRAM Liberty view at -40 C, so the fast corner times the SRAMs on their -55 C view next to the cells' -40 C view. This holds in the flow, in sign-off, in the fast Liberty model and in the figures of this document. Every fast-corner figure of a path that starts or ends at an SRAM, the SRAM clock pins among the sinks above included, rests on that view.
 
@@ -160,13 +160,13 @@ The ring controller addresses instance n with hop n+1 and all four instances wit
 Views
 -----
 
-flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/views: the abstract LEF, the netlist and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model of each mode, bethel_doa_CORNER.lib for func and bethel_doa_shift_CORNER.lib for shift, each written in a session of its own. flow/view_constraints.tcl then writes one SDC for each mode, bethel_doa_func.sdc and bethel_doa_shift.sdc. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. In func mode rst_core_n and rst_ring_n are bounded by a maximum delay that ignores clock latency, so the func models take those two pins' arcs from a model written with ideal clocks: each arc is the delay to the synchronizers plus their recovery time, and the chip bounds it with its own maximum delay. In shift mode the reset pins are timed against the clocks like data, and the shift models carry them so. On r19 the models agree with flat timing of the routed netlist on every port path of both modes, the reset pins included, within 31.4 ps at slow, 23.9 ps at typical and 20.1 ps at fast in each mode (flow/checks/model_vs_flat.py). The largest errors are on ports timed by ck_ring (ring_out_data, scan_in[7]), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
+flow/views.tcl writes the hand-off views from the routed database of record into build/bethel_doa/views: the abstract LEF, the netlist and, for each of the slow, typical and fast corners, the SPEF and a Liberty timing model of each mode, bethel_doa_CORNER.lib for func and bethel_doa_shift_CORNER.lib for shift, each written in a session of its own. flow/view_constraints.tcl then writes one SDC for each mode, bethel_doa_func.sdc and bethel_doa_shift.sdc. Each SPEF is the kit's nominal extraction with the cut resistances of its technology LEF, and its capacitance scaled by 1.12 at slow and 0.88 at fast, as the sign-off timing reads the layout (flow/extract.tcl). The models time every port path from the clock pins with the macro's own tree propagated and without derates, so the chip applies its own. They leave out the drivers of the input ports and the loads of the outputs, which the chip's constraints apply where the model is placed, but keep the input slews that those drivers give. In func mode rst_core_n and rst_ring_n are bounded by a maximum delay that ignores clock latency, so the func models take those two pins' arcs from a model written with ideal clocks: each arc is the delay to the synchronizers plus their recovery time, and the chip bounds it with its own maximum delay. In shift mode the reset pins are timed against the clocks like data, and the shift models carry them so. On r20 the models agree with flat timing of the routed netlist on every port path of both modes, the reset pins included, within 31.4 ps at slow, 23.9 ps at typical and 20.1 ps at fast in each mode (flow/checks/model_vs_flat.py). The largest errors are on ports timed by ck_ring (ring_out_data, scan_in[7]), whose clock pin lies about 600 um from the first buffer of its tree, a wire that a model can only show as pin capacitance.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole die, so the chip connects to the macro only at its pins and crosses it on TopMetal2 alone.
 
 The macro's rows are closed with the kit's plain filler cells (no decap cells), and its GDS has no metal or active fill. Sign-off does not judge the density rules on the macro (its DRC reports that density was not checked). The chip's fill, run on the merged GDS, has to fill the macro's area as well as its own, and the chip's density check then covers the macro; the LEF's obstructions stop only the chip's router, not a fill step on the layout.
 
-Each signal pin of the LEF carries the antenna figures of what lies behind it, in the form that the kit's own LEFs use (LEF/DEF Language Reference, macro pin antenna statements): the pin net's wire area inside the macro on each routing layer (ANTENNAPARTIALMETALAREA), the diffusion of its driver and of any antenna diode on it (ANTENNADIFFAREA), and the gate area of the cells that it reaches (ANTENNAGATEAREA, under ANTENNAMODEL OXIDE1). write_abstract_lef writes none of these, so flow/pin_antenna.tcl adds them from the routed database and the kit's cell and SRAM LEFs. A chip router that checks antennas therefore sees the macro's gates behind each input and repairs the chip's wire to it. On r19 the 122 inputs reach 0.11 to 1.45 um2 of gate, 4 of them also have diodes from the macro's own antenna repair, and each of the 180 outputs has its driver's diffusion; the largest wire area behind a pin is 248 um2 (ring_in_data[4], 195 um2 of it on Metal3).
+Each signal pin of the LEF carries the antenna figures of what lies behind it, in the form that the kit's own LEFs use (LEF/DEF Language Reference, macro pin antenna statements): the pin net's wire area inside the macro on each routing layer (ANTENNAPARTIALMETALAREA), the diffusion of its driver and of any antenna diode on it (ANTENNADIFFAREA), and the gate area of the cells that it reaches (ANTENNAGATEAREA, under ANTENNAMODEL OXIDE1). write_abstract_lef writes none of these, so flow/pin_antenna.tcl adds them from the routed database and the kit's cell and SRAM LEFs. A chip router that checks antennas therefore sees the macro's gates behind each input and repairs the chip's wire to it. On r20 the 122 inputs reach 0.11 to 1.45 um2 of gate, 4 of them also have diodes from the macro's own antenna repair, and each of the 180 outputs has its driver's diffusion; the largest wire area behind a pin is 248 um2 (ring_in_data[4], 195 um2 of it on Metal3).
 
 Constraints
 ~~~~~~~~~~~
@@ -202,14 +202,14 @@ Each mode's SDC is read from constraints/func.sdc or constraints/shift.sdc by Op
      - crossings and, in func, the reset pins bounded to 6.944 ns without a hold check
      - the same, without the comments that give their reasons
 
-On r19 the reference registers are u_fit.u_rsqrt.twice_product[9]$_SDFFE_PP0P_ for ck_core and u_ring.address_low[7]$_DFFE_PP_ for ck_ring in both modes. Sign-off chooses its reference at each corner separately, so its choice can be another register near the mean. The written reasons for the exceptions stay in the source constraints.
+On r20 the reference registers are u_fit.u_rsqrt.twice_product[9]$_SDFFE_PP0P_ for ck_core and u_ring.address_low[7]$_DFFE_PP_ for ck_ring in both modes. Sign-off chooses its reference at each corner separately, so its choice can be another register near the mean. The written reasons for the exceptions stay in the source constraints.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Every signal pin must carry antenna figures, its wire areas on routing layers only, and its gate and diffusion areas must equal the sums of the kit's figures over the cell pins on its net in the hand-off netlist, which the check reads by itself. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r19 the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
+flow/checks/views.py (`make check-views`, part of `make checks`) reads the views as the chip does. Every LEF pin must have a pin shape and a label of its own name in the GDS, every west pin must have its east twin at the same offset on the same layer, and the west and south pins must lie at the offsets of the tables above. The supply pins must be on TopMetal1 alone, and the obstructions on Metal1 to Metal5 must cover the core. Every signal pin must carry antenna figures, its wire areas on routing layers only, and its gate and diffusion areas must equal the sums of the kit's figures over the cell pins on its net in the hand-off netlist, which the check reads by itself. Each mode's SDC must be read by OpenSTA on the hand-off netlist without a warning, and it must equal its source apart from the reference registers and the propagated clocks. On r20 the check found 304 LEF pins, 107 west and east pairs, 195 pins at their documented offsets, 20 full-height straps of each supply and 422 pin shapes with 304 labels in the GDS, with no mismatch.
 
-`make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On r11 the idle test passed on the hand-off netlist with its 7,921 checks in 6,746 ck_core cycles, the same counts as on the RTL. The build takes about ten minutes and the run about 20 s. It passes on r13's netlist too, with the same counts. On release 1.0's netlist (r16) all seven tests of the testbench passed with 0 errors: idle (7,921 checks), core_reset (44,562), ring_reset (52,659), errors (42,414), config (79,806), tracking (107,092) and workload (78,613), in 23 minutes for both builds and runs (runs/r16_release.rst). On r19's netlist the new tests slow_stream (60,483 checks) and norm_edge (33,552) and idle (7,921) passed with 0 errors; the other six tests were not run on it. The chain of four was not run on a hand-off netlist, and Icarus cannot compile the testbench.
+`make gatesim-views` runs the top-level testbench under Verilator on the hand-off netlist with the kit's cell and SRAM models (flow/checks/gatesim_views.py), by default its idle test only (GATESIM_TESTS names others). The kit's cell models clock their flops from the delayed nets of their timing checks, which Verilator ignores, so the script ties each delayed net to its pin. It also adds 0.1 ns to every flop output, so that a new value cannot reach the next flop before a clock edge that comes through the tree. On release 1.1's netlist (r20) all nine tests of the testbench passed with 0 errors: idle (7,921 checks), core_reset (44,562), ring_reset (52,659), errors (42,414), config (79,806), tracking (107,092), workload (78,613), slow_stream (60,483) and norm_edge (33,552), with the same check and cycle counts as sign-off's bench runs of the RTL in r20, in 38 minutes for the build and the nine runs (runs/r20_clean_release.rst). The chain of four was not run on a hand-off netlist, and Icarus cannot compile the testbench.
 
 Sign-off reports
 ----------------

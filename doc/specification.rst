@@ -310,7 +310,7 @@ The core is then (407,678 + 1.18 x 1,249,321) / 0.54 = 3,484,957 um2. At 2 wide 
 
 The synthesized cells and SRAMs fill 47.5% of the core. Placement, with its timing repair, brings the utilization to 49.7% before the clock tree. After the clock tree and the repair that follows it, the standard cells measure 1,435,212 um2, which is 1.149 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,435,212) / 3,486,598 = 52.9%, about 53%.
 
-The synthesis of the database of record (r19, RTL 09c914c) keeps the RTL's register encodings and array element names, which leaves 1,256,185 um2 of synthesized cells and gives a core of 3,499,956 um2 by the same formula, 0.4% over the frozen outline's core: the planned utilization is 54.2%, within the floorplan check's half point of 54%. Its SRAM pin buffers, clock tree, repair, hold buffers and ECO stage bring the standard cells to 1,417,241 um2, 1.128 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,417,241) / 3,486,598 = 52.3% (flow/checks/utilization.py, r19: 52.34%), inside the utilization check's band of 52 to 56%. Release 1.0's RTL (8b5de52, r13 and r16) came to 1,248,839 um2 synthesized and 52.16%.
+The synthesis of the database of record (r20, release 1.1, RTL 09c914c) keeps the RTL's register encodings and array element names, which leaves 1,256,185 um2 of synthesized cells and gives a core of 3,499,956 um2 by the same formula, 0.4% over the frozen outline's core: the planned utilization is 54.2%, within the floorplan check's half point of 54%. Its SRAM pin buffers, clock tree, repair, hold buffers and ECO stage bring the standard cells to 1,417,241 um2, 1.128 times the synthesized area and within the 1.18 allowed. The utilization is then (407,678 + 1,417,241) / 3,486,598 = 52.3% (flow/checks/utilization.py, r20: 52.34%), inside the utilization check's band of 52 to 56%. Release 1.0's RTL (8b5de52, r13 and r16) came to 1,248,839 um2 synthesized and 52.16%.
 
 Unit sizes
 ----------

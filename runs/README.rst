@@ -237,5 +237,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets, no open net
      - 95,496
      - 1,417,241
+   * - r20 release 1.1: make signoff SIGNOFF_FLAGS=--release from a clean clone of 5e7b75c (RTL 09c914c, flow 57a9f4a), no step by hand; r19's databases and views, equal but for the dates in the GDS and SPEFs, SIGNOFF PASS (30 checks) and every own check (database of record)
+     - 09c914c
+     - synthesis to sign-off and own checks
+     - +0.016
+     - 0
+     - +0.023
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,496
+     - 1,417,241
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst, r19_publication.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst, r19_publication.rst, r20_clean_release.rst.
