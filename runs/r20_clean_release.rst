@@ -199,4 +199,4 @@ Beside the own checks, from 05:36 to 06:14 UTC, `make gatesim-views` with GATESI
 Not checked
 -----------
 
-The kit's extra DRC rules were not run in r20, since a release of over 10,000 cells leaves them out; they ran on r19's GDS, which equals r20's but for its dates, and found 0 violations. Density was not checked (no fill in the macro). The stricter antenna deck of W16 was not run. The chain of four did not run on the hand-off netlist. CI was not run on the commits of this record, which change documents only after 57a9f4a, on which CI passed.
+The kit's extra DRC rules were not run in r20, since a release of over 10,000 cells leaves them out; they ran on r19's GDS, which equals r20's but for its dates, and found 0 violations. Density was not checked (no fill in the macro). The stricter antenna deck of W16 was not run. The chain of four did not run on the hand-off netlist. CI (.ci/run with an empty HOME, in a fresh clone of aa27dd7, the commit that added this record) passed in 1,000 s (16 minutes 41 seconds), after the run.
