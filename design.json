@@ -76,7 +76,8 @@
       "+test=config",
       "+test=tracking",
       "+test=slow_stream",
-      "+test=norm_edge"
+      "+test=norm_edge",
+      "+test=floor_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,7 +31,7 @@ The plan was reviewed before any design work by working concrete cases through i
      - After enable, on an empty factor or with a single source, a subspace column collapsed to zero, every score was 0 and nothing was tracked again.
      - serious
      - The subspace is seeded at enable from p0 and p1, a column below the norm floor is held, a tie keeps the index, track 1 is guarded from track 0, and the fraction is 0 at a window or table edge.
-     - bench test=tracking, zero input, one source, crossing sources and peaks at both table ends, and tests/fit
+     - bench test=tracking, zero input, one source, crossing sources and peaks at both table ends, and tests/fit; bench test=floor_edge and tests/fit cases floor_seed and floor_fit put candidate 1 of column 1 within a factor of 4 below the seeding and the fit floor, and each fails when that candidate's limit is one scale step lower
    * - R5
      - Folding x instead of its conjugate gave the conjugate covariance. Sources at sin(theta) = 0.05 and -0.08 peaked at -0.059 and +0.074 with complex beamspace steering vectors.
      - serious

@@ -373,6 +373,19 @@ def cases():
         "norm_edge": [
             regular_session("norm_edge", config(8, 6, 0x8000, 0x6000, 64, 20), two, 4, 26),
         ],
+        # candidate 1 of column 1 at its norm floor, where a limit one scale step lower (4 times
+        # lower in squared norm) decides otherwise. floor_seed seeds p0 = 5 and p1 = 6, next to the
+        # table's end, where a(6)'s part orthogonal to a(5) has a normalized squared norm in
+        # [2^29, 2^30) against the seeding limit of 2^30: candidate 1 is held and u1 is e_m.
+        # floor_fit has one source in little noise, and in two of its fits the noise column's
+        # squared norm lies in [2^31, 2^32) and [2^29, 2^30) against fit limits of 2^32 and 2^30,
+        # so flags[2] is set and u1 comes from the previous u1.
+        "floor_edge": [
+            regular_session("floor_seed", config(8, 6, 0x8000, 0x8000, 5, 6),
+                            [Source(400, table_sine(2)), Source(300, table_sine(9))], 3, 27),
+            regular_session("floor_fit", config(8, 6, 0x8000, 0x8000, 60, 80), [Source(400, 0.02)], 4, 43,
+                            noise=5.0),
+        ],
     }
     return runs
 

@@ -880,6 +880,17 @@ module bethel_doa_tb;
     check_counters("norm edge");
   endtask
 
+  // column 1's candidate 1 at its norm floor: in seeding (p0 = 5, p1 = 6, nearly parallel
+  // steering vectors) and in fits on one source in little noise, each with a normalized squared
+  // norm within a factor of 4 below its limit, so that the candidate is held (model/gen_cases.py)
+  task automatic test_floor_edge();
+    reset_all();
+    run_session("floor_seed", 1'b1, 1'b1);
+    run_session("floor_fit", 1'b0, 1'b1);
+    check_core_counters("floor edge");
+    check_counters("floor edge");
+  endtask
+
   // a table word rewritten with its own value: a write that completes, repeats or is lost leaves
   // the table as it was, and any other outcome shows in the reports of a later session
   logic [15:0] same_address;
@@ -1354,6 +1365,7 @@ module bethel_doa_tb;
       "config": test_config();
       "slow_stream": test_slow_stream();
       "norm_edge": test_norm_edge();
+      "floor_edge": test_floor_edge();
       default: fail({"unknown test ", test_name});
     endcase
 

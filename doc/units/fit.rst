@@ -430,6 +430,10 @@ tests/fit/run.sh builds the unit testbench with Verilator and the kit's SRAM mod
      - track 1 peak next to a guarded candidate, fraction 0
    * - fallback
      - rank-one factor along the previous u1, column 1 reaches candidate 3
+   * - floor_seed
+     - a(41) is a(40) with 2048 added to the I part of entry 3; seeding from 40 and 41 holds candidate 1 with a squared norm in [2^29, 2^30) against a limit of 2^30
+   * - floor_fit
+     - one source in noise 10^-5 of its power; candidate 1 is held in every fit, by the parallel test in the first and by the fit floor in the second and third, with a squared norm in [2^30, 2^31) against a limit of 2^32
 
 tb_mac checks bethel_fit_mac alone against 64-bit arithmetic for 20,000 operand pairs in accumulations of one to eight products, with the extreme values of both ports, all three conjugate modes and subtraction.
 

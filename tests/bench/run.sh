@@ -31,7 +31,7 @@ models=(
 benches=(bethel_doa_tb chain_tb)
 declare -A bench_files=([bethel_doa_tb]=tb/bethel_doa_tb.sv [chain_tb]=tests/chain/chain_tb.sv)
 declare -A bench_runs=(
-  [bethel_doa_tb]="+test=workload|+test=idle|+test=core_reset|+test=ring_reset|+test=errors|+test=config|+test=tracking|+test=slow_stream|+test=norm_edge"
+  [bethel_doa_tb]="+test=workload|+test=idle|+test=core_reset|+test=ring_reset|+test=errors|+test=config|+test=tracking|+test=slow_stream|+test=norm_edge|+test=floor_edge"
   [chain_tb]="+test=chain"
 )
 

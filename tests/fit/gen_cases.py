@@ -189,6 +189,26 @@ def main():
     case.fit(published)
     case.write()
 
+    # candidate 1 of column 1 within a factor of 4 below its norm floor, so that it is held. Seeding:
+    # a(41) is a(40) with 2048 added to the I part of entry 3, and its part orthogonal to a(40) has
+    # a normalized squared norm in [2^29, 2^30) against the seeding limit of 2^30, so u1 is e_m.
+    near = list(vectors)
+    near[41] = list(vectors[40])
+    near[41][3] = (vectors[40][3][0] + 2048, vectors[40][3][1])
+    case = Case("floor_seed", near, 40, 41)
+    published = covariance_factor([(40.3, 1.0), (66.7, 0.3)], 0.01, 1 << 21)
+    case.fit(published)
+    case.write()
+
+    # fits on one source in weak noise: in the second and third fits the noise column's squared
+    # norm lies in [2^30, 2^31) against the fit limit of 2^32, so flags[2] is set and u1 comes
+    # from the previous u1 (the first fit holds candidate 1 by the parallel test)
+    case = Case("floor_fit", vectors, 36, 96)
+    published = covariance_factor([(40.3, 1.0)], 1e-5, (1 << 23) - 1)
+    for _ in range(3):
+        case.fit(published)
+    case.write()
+
     case = Case("fallback", vectors, 30, 80)
     u1 = [case.state.u[m][1] for m in range(fit.ROWS)]
     published = rank_one_factor(u1, (1 << 23) - 1)

@@ -4,7 +4,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 
 ![routed layout of r20 (flow/layout_picture.py): SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: signed off; release 1.1.** Release 1.1 is the RTL of commit 09c914c with the flow of commit 57a9f4a, as committed at 5e7b75c (later commits change documents only). Run r20 (runs/r20_clean_release.rst) built it with `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 5e7b75c with an empty build folder, from synthesis through the three ECO rounds to GDS and the views with no step run by hand, and ended `SIGNOFF PASS bethel_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults` with every own check passing. The hand-off views (GDS, LEF, Liberty for each mode at three corners, netlist, SPEF by corner, SDC by mode) and the sign-off reports are that run's; their checksums are in the run record. Release 1.1 mends two faults of release 1.0 (commit 166143b, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. The figures below are r20's.
+**Status: signed off; release 1.1.** Release 1.1 is the RTL of commit 09c914c with the flow of commit 57a9f4a, as committed at 5e7b75c. Later commits change documents, run records and tests: the top-level bench's test floor_edge and the fit unit bench's cases floor_seed and floor_fit came after r20. Run r20 (runs/r20_clean_release.rst) built it with `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 5e7b75c with an empty build folder, from synthesis through the three ECO rounds to GDS and the views with no step run by hand, and ended `SIGNOFF PASS bethel_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults` with every own check passing. The hand-off views (GDS, LEF, Liberty for each mode at three corners, netlist, SPEF by corner, SDC by mode) and the sign-off reports are that run's; their checksums are in the run record. Release 1.1 mends two faults of release 1.0 (commit 166143b, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. The figures below are r20's.
 
 ## Targets and results
 
@@ -25,14 +25,14 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | west and east pins, views | identical offsets and layers | 107 pairs, 0 mismatches; 304 LEF pins against the GDS, 0 mismatches; antenna figures of 302 signal pins equal to the netlist's | 107 pairs | flow/checks/abutment.py, views.py |
 | array of four | the kit's DRC and LVS | DRC on 60 um windows either side of the three seams: 0 violations; LVS by Magic and netgen: match | passed | flow/checks/array_decks.py |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,339 and 277 flops, each shifts through | 7 x 1,327 and 277 | flow/checks/scan_shift.py |
-| testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists; on r20's hand-off netlist `make gatesim-views` passed all nine tests, 0 errors | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
+| testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists with the nine tests of r20's bench; on r20's hand-off netlist `make gatesim-views` passed all nine, 0 errors; the tenth test, floor_edge, came later and has run on the RTL only | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
 | no unknown control output after reset | | none unknown in 512 cycles | none | flow/checks/four_state.py |
 | snapshot rate, report period, stream latency | 256 and 1,024 cycles, <= 3 cycles | 256, 1,024, 2 cycles at each of four instances | the same | sign-off goals, tests/chain |
 | publication of every fold | a slower stream only leaves some periods without a publication | every fold published by timer 876 of the period in which it completes; slot 0 and slot 3 streams track both sources | none published at slot 0 or 3 | bench test=slow_stream, tests/qr |
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model; the RTL with one rotator pipeline at 09c914c, in which every fold reaches the published factor (by its own writes for slots 1 and 2, by a copy of the working factor at timer 640 otherwise) and the reciprocal square root saturates its mantissa, each with tests in the top-level bench (slow_stream, norm_edge) and the unit benches that fail on release 1.0's RTL; unit, top-level and chain benches; constraints for func and shift; the flow from synthesis to GDS and the hand-off views (LEF with each signal pin's antenna figures, Liberty for each mode at three corners, netlist, SPEF and an SDC for each mode); the floorplan check's count of supply pins on no net, which CI runs on the placed database and which fails on its bad input (`make check-floorplan-case`); the model check on every port of both modes, the reset pins included; the own checks, each seen failing on its bad input (`make check-bad-inputs`); the ECO stage in three rounds, the third only sizing cells and swapping pins on routed parasitics; `make signoff` from a clean clone to a signed-off database in one go (r20).
+Closed: the specification, interface, integration notes and design review (doc/); the bit-exact model; the RTL with one rotator pipeline at 09c914c, in which every fold reaches the published factor (by its own writes for slots 1 and 2, by a copy of the working factor at timer 640 otherwise) and the reciprocal square root saturates its mantissa, each with tests in the top-level bench (slow_stream, norm_edge) and the unit benches that fail on release 1.0's RTL; tests of column 1's first candidate at its norm floor, in seeding and in fits (bench test=floor_edge, tests/fit cases floor_seed and floor_fit), each of which fails when that candidate's limit is one scale step lower; unit, top-level and chain benches; constraints for func and shift; the flow from synthesis to GDS and the hand-off views (LEF with each signal pin's antenna figures, Liberty for each mode at three corners, netlist, SPEF and an SDC for each mode); the floorplan check's count of supply pins on no net, which CI runs on the placed database and which fails on its bad input (`make check-floorplan-case`); the model check on every port of both modes, the reset pins included; the own checks, each seen failing on its bad input (`make check-bad-inputs`); the ECO stage in three rounds, the third only sizing cells and swapping pins on routed parasitics; `make signoff` from a clean clone to a signed-off database in one go (r20).
 
 Open and known weaknesses (doc/design_review.rst, W1 to W20):
 
