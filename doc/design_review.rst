@@ -176,7 +176,7 @@ The following were found while the design was built and tested. They are not fix
      - None measured: the static drop is 0.11% of the supply without them (r11, r13), against 2% for the macro.
      - sign-off ir, runs/r13_closure.rst
    * - W7
-     - Seven mutants of sign-off's draw survive the top-level bench (r19 and r20): the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, two publication-guard registers that matter only with two or three rotator pipelines, and the inverted condition of the copy request, which with one pipeline moves the copy to the end of each unpublished fold, always outside the fit's reads. The last fails the QR unit bench (a publication write at timer count 369, outside 512 to 127), which sign-off does not run.
+     - Seven mutants of sign-off's draw survive the top-level bench (r19 to r21): the enable synchronizer's stage 2 without reset (loaded from stage 1 while the core reset is still low), a read entry that takes another entry's data before its own arrives, a stray V-pass write that the W pass overwrites, a timer bit flip that reaches every multiple of 64 at the same count, two publication-guard registers that matter only with two or three rotator pipelines, and the inverted condition of the copy request, which with one pipeline moves the copy to the end of each unpublished fold, always outside the fit's reads. The last fails the QR unit bench (a publication write at timer count 369, outside 512 to 127), which sign-off does not run.
      - None seen at the ports. The sign-off command cannot prove them equivalent, so they count as survivors (mutants 28 of 30 and 15 of 20).
      - sign-off mutants
    * - W8

@@ -247,5 +247,15 @@ Every run that reached a stage or decided something is listed here, newest last.
      - 0 (router), 0 antenna nets, no open net
      - 95,496
      - 1,417,241
+   * - r21 make signoff SIGNOFF_FLAGS=--release from a clean clone of fb8510a (release 1.1 and the bench's tenth test, floor_edge) on a new machine: r20's databases and views, equal but for the dates in the GDS and SPEFs, SIGNOFF PASS (29 checks; lock not applicable in the clone and passed on its own) and every own check; all ten tests on the hand-off netlist
+     - 09c914c
+     - synthesis to sign-off and own checks
+     - +0.016
+     - 0
+     - +0.023
+     - 0
+     - 0 (router), 0 antenna nets, no open net
+     - 95,496
+     - 1,417,241
 
-Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst, r19_publication.rst, r20_clean_release.rst.
+Records: r01_rotators.rst, r02_first_placement.rst, r03_fit_pipelining.rst, r04_first_route.rst, r05_first_signoff.rst, r06_eco_round1.rst, r07_leaf_padding.rst, r08_rtl_names.rst, r09_sram_pins.rst, r10_closing.rst, r11_mend.rst, r12_rebuild.rst, ci_time.rst, r13_closure.rst, r14_release.rst, r15_route_margins.rst, r16_release.rst, r17_tree_groute.rst, r18_sram_round1.rst, r19_publication.rst, r20_clean_release.rst, r21_floor_edge.rst.

@@ -4,7 +4,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 
 ![routed layout of r20 (flow/layout_picture.py): SRAMs dark blue, QR update red, fit blue, beam MAC green, buffer purple, ring yellow, other cells grey, signal pins red](runs/layout_routed.png)
 
-**Status: signed off; release 1.1.** Release 1.1 is the RTL of commit 09c914c with the flow of commit 57a9f4a, as committed at 5e7b75c. Later commits change documents, run records and tests: the top-level bench's test floor_edge and the fit unit bench's cases floor_seed and floor_fit came after r20. Run r20 (runs/r20_clean_release.rst) built it with `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 5e7b75c with an empty build folder, from synthesis through the three ECO rounds to GDS and the views with no step run by hand, and ended `SIGNOFF PASS bethel_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults` with every own check passing. The hand-off views (GDS, LEF, Liberty for each mode at three corners, netlist, SPEF by corner, SDC by mode) and the sign-off reports are that run's; their checksums are in the run record. Release 1.1 mends two faults of release 1.0 (commit 166143b, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. The figures below are r20's.
+**Status: signed off; release 1.1.** Release 1.1 is the RTL of commit 09c914c with the flow of commit 57a9f4a, as committed at 5e7b75c. Later commits change documents, run records and tests: the top-level bench's test floor_edge and the fit unit bench's cases floor_seed and floor_fit came after r20, at fb8510a. Run r20 (runs/r20_clean_release.rst) built it with `make signoff SIGNOFF_FLAGS=--release` in a clean clone of 5e7b75c with an empty build folder, from synthesis through the three ECO rounds to GDS and the views with no step run by hand, and ended `SIGNOFF PASS bethel_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults` with every own check passing. The hand-off views (GDS, LEF, Liberty for each mode at three corners, netlist, SPEF by corner, SDC by mode) and the sign-off reports are that run's; their checksums are in the run record. Release 1.1 mends two faults of release 1.0 (commit 166143b, RTL 8b5de52): folds whose snapshots carry slot 0 or slot 3 were never published, and the reciprocal square root wrapped at a squared norm of 2^34. The figures below are r20's. Run r21 (runs/r21_floor_edge.rst) repeated the same make in a clean clone of fb8510a, whose bench has the tenth test floor_edge, on a new machine: it ended `SIGNOFF PASS bethel_doa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` with every own check passing (the clone had no locked limits beside it to compare; the lock check passed on the same signoff/ folder on its own), its database and views equal r20's byte for byte but for the dates in the GDS and SPEFs, and every figure below is also r21's.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Bethel-DOA is the direction-of-arrival tracker of the maritime satellite termina
 | west and east pins, views | identical offsets and layers | 107 pairs, 0 mismatches; 304 LEF pins against the GDS, 0 mismatches; antenna figures of 302 signal pins equal to the netlist's | 107 pairs | flow/checks/abutment.py, views.py |
 | array of four | the kit's DRC and LVS | DRC on 60 um windows either side of the three seams: 0 violations; LVS by Magic and netgen: match | passed | flow/checks/array_decks.py |
 | scan | 8 chains, 0 to 6 on ck_core, 7 on ck_ring | 7 x 1,339 and 277 flops, each shifts through | 7 x 1,327 and 277 | flow/checks/scan_shift.py |
-| testbench on netlists | the bench's tests pass | sign-off gatesim: 18 of 18 on the synthesized and final netlists with the nine tests of r20's bench; on r20's hand-off netlist `make gatesim-views` passed all nine, 0 errors; the tenth test, floor_edge, came later and has run on the RTL only | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
+| testbench on netlists | the bench's tests pass | sign-off gatesim: 20 of 20 on the synthesized and final netlists with all ten tests (r21; 18 of 18 with r20's nine); on the hand-off netlist `make gatesim-views` passed all ten tests (r21), 0 errors | 7 of 7 tests on r16's hand-off netlist | sign-off gatesim, `make gatesim-views` |
 | no unknown control output after reset | | none unknown in 512 cycles | none | flow/checks/four_state.py |
 | snapshot rate, report period, stream latency | 256 and 1,024 cycles, <= 3 cycles | 256, 1,024, 2 cycles at each of four instances | the same | sign-off goals, tests/chain |
 | publication of every fold | a slower stream only leaves some periods without a publication | every fold published by timer 876 of the period in which it completes; slot 0 and slot 3 streams track both sources | none published at slot 0 or 3 | bench test=slow_stream, tests/qr |
