@@ -108,4 +108,4 @@ Before r21, tests/bench/run.sh and tests/fit/run.sh ran in the project's checkou
 Not checked
 -----------
 
-As in r20: the kit's extra DRC rules (left out of a release of over 10,000 cells), density (no fill in the macro) and the stricter antenna deck of W16 were not run, and the chain of four did not run on the hand-off netlist. CI (.ci/run with an empty HOME, in a fresh clone of fb8510a) passed in 18 minutes 39 seconds, while r21's synthesis and placement ran beside it.
+As in r20: the kit's extra DRC rules (left out of a release of over 10,000 cells), density (no fill in the macro) and the stricter antenna deck of W16 were not run, and the chain of four did not run on the hand-off netlist. CI (.ci/run with an empty HOME, in a fresh clone of fb8510a) passed in 18 minutes 39 seconds, while r21's synthesis and placement ran beside it. CI on a fresh clone of b59e07d, the commit that added this record, passed in 16 minutes 14 seconds, after the run.
